@@ -1,0 +1,26 @@
+// Single-port 64x28 SRAM on the kit's fakeram7_64x28 macro.
+module sram_64x28 (
+  input  logic clk,
+  input  logic scan_mode,
+  input  logic enable,
+  input  logic write,
+  input  logic [5:0] address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  // Scan shift keeps the macro idle so shifting never writes it.
+  logic chip_enable;
+
+  assign chip_enable = enable & ~scan_mode;
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
