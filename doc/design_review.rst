@@ -1,0 +1,229 @@
+Grayling-MCRS design review
+===========================
+
+The architecture was reviewed before any design work, against the
+requirements and the plan alone. Every finding came with a failing case that
+could be worked through by hand. The fixes are part of the Grayling-MCRS
+specification, and every row names the testbench run, Murphi model or flow
+check that covers it. A second review of the revised plan added four cases,
+listed after the first fifteen.
+
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - 48 LLIDs send 1,518-byte frames in 256-byte envelopes in turn. After
+       two rounds each open frame holds 4 blocks (192 of 256), and in the
+       third round the pool runs dry. Poisoned frames kept their blocks until
+       /T/, so every open frame was dropped and goodput fell near zero.
+     - Serious
+     - A poisoned frame's chain is reclaimed at once, and only frames that
+       meet an empty pool are dropped. The specification states the bound on
+       bytes in flight (16 frames of maximum length, or 48 of 640 bytes on
+       average), and the sustained workload keeps inside it.
+     - workload (goodput 100), stress (free count back to 256)
+   * - 2
+     - A loss-open marker sets the poisoned flags in the pack stage at the end
+       of cycle n+1, while an entry of an open frame at the same position on
+       the other channel reads its context in that cycle. The marker has no
+       context, so forwarding misses it, the write-back clears the flag and
+       the frame leaves as good.
+     - Serious
+     - The poisoned flags are a vector of their own, read in the pack stage.
+     - Murphi merger pipeline model, cases
+   * - 3
+     - Channel 0 leads by 234 quanta with an EPAM period of 1,024, and its
+       EPAM 7 is corrupted. Its EPAM 8 arrives while channel 1's latest is 7,
+       its EPAM 9 while channel 1's is 8, and the two never match. A reset of
+       the leading channel does the same.
+     - Serious
+     - EPAMs are deskew entries. A channel that locks again flushes its older
+       entries, holds its EPAM at the head until the merger reaches that
+       epoch and joins there, or discards up to its next EPAM if the merger
+       has passed it.
+     - Murphi envelope order model, alignment
+   * - 4
+     - At bring-up channel 0 lags by 234 quanta. Channel 1 aligns on EPAM 7
+       first and its entries at positions 0 to 233 are merged at once.
+       Channel 0's entries at the same positions follow, so an LLID split over
+       both channels is packed out of order and leaves as good.
+     - Serious
+     - With no channel joined, the merger waits for EPAM heads with one
+       sequence number on both enabled channels, or for 880 core cycles (see
+       row 16), and a loss stays open while an enabled channel is not joined.
+     - Murphi envelope order model, alignment
+   * - 5
+     - /S/ in lane 4 on the last quantum of a channel 0 envelope, with the
+       LLID's next envelope on channel 1 holding preamble in lanes 0 to 2 and
+       SFD in lane 3. Nothing records that four bytes remain to skip, so the
+       frame gains 4 bytes and leaves as good.
+     - Serious
+     - Each context holds a pending 4-byte skip, forwarded like the rest of
+       its state.
+     - cases, with the same split in the reference model
+   * - 6
+     - One LLID has envelopes on both channels over positions 300 to 400, and
+       channel 1's header at 300 fails its CRC. Only frames open at 300 were
+       poisoned, so a frame from 330 to 362 on channel 0 left with half its
+       bytes and out_error low.
+     - Serious
+     - The parser writes a loss-open marker at the bad header and a
+       loss-close marker at that channel's next good header or EPAM. Every
+       frame in progress or starting while a loss is open is poisoned.
+     - errors
+   * - 7
+     - A header whose codeword failed no longer shows the header code. The
+       parser took it as an idle and skipped its 50 payload quanta silently,
+       so a frame left 400 bytes short. A hidden EPAM let a channel count on
+       in the old epoch, the other channel's head never went, and its buffer
+       overflowed.
+     - Serious
+     - Any flagged quantum outside an envelope opens a loss. An EPAM missing
+       16 quanta past the configured period unlocks the parser, and the
+       channel leaves.
+     - errors
+   * - 8
+     - rx0_clk stops at position 420 and channel 0 leaves 64 cycles later
+       with the merger at 321. A frame opening at 400 on channel 1 is not yet
+       open, and is later delivered from channel 1 alone. After an overflow
+       unaligned both channels, nothing read or flushed the full buffers.
+     - Serious
+     - A loss stays open while an enabled channel is not joined. A channel's
+       buffer is flushed when it leaves, and an overflow makes both leave. A
+       channel enable keeps an unused channel out without a loss.
+     - alignment
+   * - 9
+     - A frame of context 5 (LLID 0x0100) waits behind 127 descriptors.
+       Software disables context 5 and writes tag 0x0200, and the frame
+       leaves with out_llid 0x0200. Deskew entries of the old LLID are packed
+       into the new owner's frame, and a disable in mid-frame leaks up to 16
+       blocks until a core reset.
+     - Serious
+     - Enable changes reach the merger in stream order, a disable poisons the
+       open frame and reclaims its chain, and a tag is written only while the
+       context is disabled and drained. Otherwise the write is answered busy.
+     - config
+   * - 10
+     - With rx0_clk 100 ppm fast, rx1_clk 100 ppm slow and EPAM periods
+       counted in equal quanta on both channels, channel 0's lead grows by
+       0.078 quanta per microsecond and overflows after about 280 us. The
+       64-cycle stop timeout also let the leading channel write 17.8 more
+       entries, which brought the budget to 255.5 of 256.
+     - Serious
+     - The OLT sends each EPAM on both channels at the same instant, so the
+       drift returns to zero at every EPAM (at most 3.3 quanta). The stop
+       timeout is 16 core cycles, and the budget is 248 of 256.
+     - ppm_skew, with the deskew high-water mark
+   * - 11
+     - One header error poisons 40 frames holding 240 blocks. With one
+       release per cycle and a small reclaim queue, the merger stalled for
+       about 170 cycles while the leading channel wrote 48 more entries.
+     - Minor
+     - The reclaim queue has CONTEXTS entries, and the merger never stalls
+       except on an empty head.
+     - errors, with a loss that poisons every context at 600 ns of skew
+   * - 12
+     - A register packet's header word is accepted, core_rst_n asserts, and
+       after the reset the sender's data word is decoded as a header.
+     - Minor
+     - core_rst_n also resets the bridge's stream interface and the
+       configuration master, as the Grayling-MCRS integration notes
+       require.
+     - resets, with a fresh packet in the first cycle after reset
+   * - 13
+     - SDFHx1 takes about 100 ps from clock to QN at SS and gates cost 40 to
+       80 ps, so the planned 14 levels per stage would need SLVT throughout.
+       An SRAM read leaves about 360 ps, not 400.
+     - Minor
+     - The budget plans 9 RVT levels. The merger loop's write-back may take a
+       stage of its own, and the loop may use LVT and SLVT within the 28%
+       cap.
+     - flow check, placed timing at the slow corner
+   * - 14
+     - The macro clock pin is at the top of the macro, so in a north row it is
+       84 um from the nearest leaf, which costs 50 to 100 ps of skew.
+     - Minor
+     - Every macro in the row is turned so that its clock pin faces the core,
+       and the macro clock pins are sinks of the balanced tree.
+     - flow check, skew with macro clock pins after clock tree synthesis
+   * - 15
+     - The plan said that the kit ships a model of fakeram7_64x28.
+     - Not accepted
+     - The kit has a Liberty view of it, which timing uses, but its Verilog
+       view is an empty stub, so the project still writes the simulation
+       model. Only the plan's wording changed.
+     - flow check, the sign-off macro check of LEF, Liberty and model pins
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - Channel 1 lags by 600 ns and locks again at EPAM 12 after a corrupted
+       EPAM 11. Channel 0, joined alone, passes every EPAM as soon as it
+       arrives, so it has passed EPAM 12 before channel 1's reaches the head.
+       Channel 1's EPAM is discarded as already passed, the same happens at
+       every later EPAM, and the loss stays open for good. Separately, a
+       1,024-cycle wait at start lets the waiting channel write 284.5 entries
+       into 256.
+     - Serious
+     - While an enabled channel is not joined, the joined channel's next EPAM
+       is held until the other channel shows the same EPAM, or for 880 core
+       cycles. The wait at start is 880 cycles too, which covers 600 ns of
+       skew and keeps the held buffer within 248 entries.
+     - Murphi envelope order model, alignment (reset and corrupted EPAM on the
+       lagging channel)
+   * - 17
+     - A loss opens while 40 contexts hold open frames with 240 blocks. The
+       merger touches one context per cycle and cannot reclaim 40 chains at
+       once. If a chain were reclaimed only when its LLID next sends a
+       quantum, an LLID that goes quiet would keep its blocks, and the pool
+       would run dry for the others.
+     - Serious
+     - The poisoned vector marks the contexts. The merger applies the poison
+       the next time that it touches a context, or in a cycle with no entry to
+       the lowest poisoned context that holds blocks, so no chain is kept.
+     - Murphi merger pipeline model, errors, stress
+   * - 18
+     - Channel 1 lags by 600 ns when context 5 is enabled by one write.
+       Parser 0 starts writing context 5 at OLT position p, and parser 1 at
+       p - 234. Between those positions channel 1's entries of context 5 are
+       written and channel 0's are not, so a frame that runs over both
+       channels there loses its channel 0 bytes and leaves as good. A disable
+       fails the same way.
+     - Serious
+     - Enable changes are staged to EPAM A, the highest sequence seen by a
+       locked parser plus 2. Each parser applies the change at EPAM A in its
+       own stream and the merger when it passes EPAM A. Enable writes while a
+       change is pending are answered busy.
+     - config, enable and disable under 600 ns of skew
+   * - 19
+     - The output engine has taken the last descriptor of context 5 but is
+       still sending the frame before it, with out_ready low. No descriptor
+       of context 5 is queued, so a tag write is accepted, and when the frame
+       starts the engine reads the new tag and sends the frame under the
+       wrong LLID.
+     - Serious
+     - Drained also covers frames in the output engine and its skid FIFO up to
+       the accepted last word, counted per context from the descriptor push
+       to the transfer of out_end.
+     - config, backpressure
