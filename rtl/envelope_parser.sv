@@ -80,9 +80,9 @@ module envelope_parser
   assign input_sequence = quantum.data[23:8];
   assign input_position = quantum.data[39:24];
   assign input_length = quantum.data[55:40];
-  assign header_code = quantum.ctrl[0] && quantum.data[7:0] == CODE_HEADER;
-  assign epam_code = quantum.ctrl[0] && quantum.data[7:0] == CODE_EPAM;
   assign fields_are_data = quantum.ctrl[7:1] == 7'd0;
+  assign header_code = quantum.ctrl[0] && fields_are_data && quantum.data[7:0] == CODE_HEADER;
+  assign epam_code = quantum.ctrl[0] && fields_are_data && quantum.data[7:0] == CODE_EPAM;
   assign length_bad = input_length == 16'd0 || input_length > max_envelope;
   assign config_match = input_sequence == config_sequence;
   assign lookup_llid = quantum.data[23:8];
@@ -116,7 +116,6 @@ module envelope_parser
   quantum_t    class_quantum_q;
   logic        class_header_code_q;
   logic        class_epam_code_q;
-  logic        class_fields_q;
   logic [7:0]  class_header_crc_q;
   logic        class_epam_crc_ok_q;
   logic        class_length_bad_q;
@@ -143,7 +142,6 @@ module envelope_parser
       class_quantum_q <= '0;
       class_header_code_q <= 1'b0;
       class_epam_code_q <= 1'b0;
-      class_fields_q <= 1'b0;
       class_header_crc_q <= '0;
       class_epam_crc_ok_q <= 1'b0;
       class_length_bad_q <= 1'b0;
@@ -160,7 +158,6 @@ module envelope_parser
       class_quantum_q <= quantum;
       class_header_code_q <= header_code;
       class_epam_code_q <= epam_code;
-      class_fields_q <= fields_are_data;
       class_header_crc_q <= header_crc;
       class_epam_crc_ok_q <= epam_crc == quantum.data[31:24];
       class_length_bad_q <= length_bad;
@@ -249,14 +246,14 @@ module envelope_parser
   assign epam_seen = outside && class_epam_code_q;
 
   // Lock and the missing-EPAM timeout
-  assign epam_clean = epam_seen && class_fields_q && class_epam_crc_ok_q && !class_quantum_q.uncorr;
+  assign epam_clean = epam_seen && class_epam_crc_ok_q && !class_quantum_q.uncorr;
   assign epam_accept = epam_clean && (!locked_q || sequence_match);
   assign epam_bad = epam_seen && locked_q && !epam_accept;
   assign timeout = class_valid_q && locked_q && !epam_accept && (at_limit || past_limit_q);
   assign unlock = epam_bad || timeout;
 
   // Header checks and loss
-  assign header_good = header_seen && locked_q && !timeout && class_fields_q && header_crc_ok
+  assign header_good = header_seen && locked_q && !timeout && header_crc_ok
                        && position_match && !class_length_bad_q && !class_quantum_q.uncorr;
   assign header_bad = header_seen && locked_q && !unlock && !header_good;
   assign open_loss = outside && locked_q && !unlock && (header_bad || class_quantum_q.uncorr);
