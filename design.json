@@ -85,7 +85,16 @@
     "seconds": 40,
     "timescale": "1ps/1fs",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppm_skew",
+      "+test=errors",
+      "+test=alignment_a",
+      "+test=alignment_b",
+      "+test=stress",
+      "+test=cases",
+      "+test=config",
+      "+test=backpressure",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
