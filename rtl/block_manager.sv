@@ -2,7 +2,10 @@
 module block_manager
   import mcrs_pkg::*;
 #(
+  // The reclaim list does not depend on the number of contexts.
+  /* verilator lint_off UNUSEDPARAM */
   parameter int CONTEXTS = 48
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -215,149 +218,115 @@ module block_manager
     end
   end
 
-  // LINK TABLE
-  // Writes are registered and land one cycle late. The output engine reads a
-  // frame's links two cycles after its descriptor is pushed at the earliest,
-  // and the walker reads a chain's links two cycles after its push, so a link
-  // written with the push is still in place in time.
-  logic                  link_pending;
-  logic [BLOCK_BITS-1:0] link_pending_from;
-  logic [BLOCK_BITS-1:0] link_pending_to;
-  logic [BLOCK_BITS-1:0] link_table [BLOCKS];
+  // RECLAIM LIST
+  // Poisoned chains wait in one list threaded through the link table. The
+  // walker holds the head, frees it and follows its link every cycle, and an
+  // append links the new chain behind the tail. The list holds blocks only,
+  // so it cannot overflow.
+  logic                  append_valid;
+  logic [BLOCK_BITS-1:0] append_first;
+  logic [BLOCK_BITS-1:0] append_last;
+  logic [BLOCK_BITS-1:0] reclaim_tail;
+  logic [BLOCK_BITS-1:0] reclaim_tail_next;
+  logic                  walker_at_tail;
+  logic                  walker_active_next;
+  logic                  list_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_pending <= 1'b0;
+      append_valid <= 1'b0;
     end else begin
-      link_pending <= link_write;
+      append_valid <= reclaim_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    link_pending_from <= link_from;
-    link_pending_to <= link_to;
+    append_first <= reclaim_first;
+    append_last <= reclaim_last;
+  end
+
+  // Tied low, because the list never refuses a chain.
+  assign reclaim_full = 1'b0;
+
+  // When the walker frees the tail in the cycle of an append, the appended
+  // chain becomes the whole list.
+  assign walker_at_tail = walker_block == reclaim_tail;
+  assign list_restart = append_valid & (~walker_active | walker_at_tail);
+  assign walker_active_next = append_valid | (walker_active & ~walker_at_tail);
+  assign reclaim_tail_next = append_valid ? append_last : reclaim_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_active <= 1'b0;
+    end else begin
+      walker_active <= walker_active_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reclaim_tail <= reclaim_tail_next;
+  end
+
+  // LINK TABLE
+  // The merger's link writes and the appends share one write port, because
+  // the two never come in one cycle. The merger touches one context a cycle,
+  // and it chains a block only when that frame's words are written, after
+  // which the frame either stays open or pushes its descriptor and has no
+  // chain to reclaim. A /T/ that finds the descriptor queue full writes no
+  // words and takes no block.
+  //
+  // Writes are registered and land one edge late, at the edge that applies
+  // the append to the list. An append writes link[tail] whenever the list is
+  // busy, also when the walker frees the tail in that cycle. That write lands
+  // at the edge that frees the block, before the block can be handed out
+  // again, so it is harmless, and it keeps the tail compare out of the write
+  // enable.
+  //
+  // The output engine reads a frame's links two cycles after its descriptor
+  // is pushed at the earliest, and the walker reads a chain's links two
+  // cycles after its push, so every link is in place in time.
+  logic                  table_write;
+  logic [BLOCK_BITS-1:0] table_write_block;
+  logic [BLOCK_BITS-1:0] table_write_next;
+  logic [BLOCK_BITS-1:0] link_table [BLOCKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= link_write | (reclaim_push & walker_active_next);
+    end
+  end
+
+  // Address and data are picked before the register, so the table's decode
+  // starts at flops.
+  always_ff @(posedge clk) begin
+    table_write_block <= reclaim_push ? reclaim_tail_next : link_from;
+    table_write_next <= reclaim_push ? reclaim_first : link_to;
   end
 
   // Every link is written when its block is chained, before anyone reads it,
   // so the table has no reset.
   always_ff @(posedge clk) begin
-    if (link_pending) begin
-      link_table[link_pending_from] <= link_pending_to;
+    if (table_write) begin
+      link_table[table_write_block] <= table_write_next;
     end
   end
 
   assign link_read_next = link_table[link_read_block];
 
-  // RECLAIM QUEUE
-  // The read pointer is one-hot, so the walker loads a chain through an
-  // AND-OR of the entries and not through a decoded multiplexer.
-  logic [BLOCK_BITS-1:0]   queue_first [CONTEXTS];
-  logic [BLOCK_BITS-1:0]   queue_last [CONTEXTS];
-  logic [CONTEXT_BITS-1:0] queue_write_pointer;
-  logic [CONTEXTS-1:0]     queue_read_select;
-  logic [CONTEXT_BITS:0]   queue_count;
-  logic                    queue_nonempty;
-  logic                    queue_pop;
-  logic [BLOCK_BITS-1:0]   queue_head_first;
-  logic [BLOCK_BITS-1:0]   queue_head_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write_pointer <= '0;
-      queue_read_select <= CONTEXTS'(1);
-    end else begin
-      if (reclaim_push) begin
-        if (queue_write_pointer == CONTEXT_BITS'(CONTEXTS - 1)) begin
-          queue_write_pointer <= '0;
-        end else begin
-          queue_write_pointer <= queue_write_pointer + 1'b1;
-        end
-      end
-      if (queue_pop) begin
-        queue_read_select <= {queue_read_select[CONTEXTS-2:0], queue_read_select[CONTEXTS-1]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reclaim_push) begin
-      queue_first[queue_write_pointer] <= reclaim_first;
-      queue_last[queue_write_pointer] <= reclaim_last;
-    end
-  end
-
-  always_comb begin
-    queue_head_first = '0;
-    queue_head_last = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      queue_head_first = queue_head_first | ({BLOCK_BITS{queue_read_select[i]}} & queue_first[i]);
-      queue_head_last = queue_head_last | ({BLOCK_BITS{queue_read_select[i]}} & queue_last[i]);
-    end
-  end
-
-  // COUNT AND FLAGS
-  // The next count and flags are prepared for each case from the count
-  // register, and the late push and pop only pick one.
-  logic [CONTEXT_BITS:0] count_up;
-  logic [CONTEXT_BITS:0] count_down;
-
-  assign count_up = queue_count + 1'b1;
-  assign count_down = queue_count - 1'b1;
-
-  // Full leaves one place for a push that was decided a cycle earlier.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-      queue_nonempty <= 1'b0;
-      reclaim_full <= 1'b0;
-    end else if (reclaim_push && !queue_pop) begin
-      queue_count <= count_up;
-      queue_nonempty <= 1'b1;
-      reclaim_full <= queue_count >= (CONTEXT_BITS+1)'(CONTEXTS - 2);
-    end else if (queue_pop && !reclaim_push) begin
-      queue_count <= count_down;
-      queue_nonempty <= queue_count != (CONTEXT_BITS+1)'(1);
-      reclaim_full <= queue_count > (CONTEXT_BITS+1)'(CONTEXTS - 1);
-    end
-  end
-
   // RECLAIM WALKER
   // The walker frees its block and reads that block's link in the same cycle.
   // A freed block is back in the pool one edge later and reaches the merger
-  // two search stages after that, so the link is read before any reuse.
-  logic [BLOCK_BITS-1:0] walker_last;
-  logic                  walker_at_last;
-  logic                  walker_load;
-
-  assign walker_at_last = walker_block == walker_last;
-  assign queue_pop = (~walker_active | walker_at_last) & queue_nonempty;
-
+  // two search stages after that, so the link is read before any reuse. An
+  // idle walker follows whatever link it points at, so the loop through the
+  // link table ends in a two-way select and has no hold. Its block is
+  // qualified by walker_active and needs no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walker_active <= 1'b0;
-    end else if (queue_pop) begin
-      walker_active <= 1'b1;
-    end else if (walker_at_last) begin
-      walker_active <= 1'b0;
-    end
-  end
-
-  // An idle walker holds the queue head instead of its own value, so the
-  // loop through the link table has a two-way select at its end and no hold.
-  // The walker's blocks are qualified by walker_active and need no reset.
-  assign walker_load = ~walker_active | queue_pop;
-
-  always_ff @(posedge clk) begin
-    if (walker_load) begin
-      walker_block <= queue_head_first;
+    if (list_restart) begin
+      walker_block <= append_first;
     end else begin
       walker_block <= link_table[walker_block];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      walker_last <= queue_head_last;
     end
   end
 
@@ -377,7 +346,10 @@ module block_manager
   take_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
     alloc_take |-> alloc_valid);
 
-  reclaim_room: assert property (@(posedge clk) disable iff (!rst_n)
-    reclaim_push |-> (queue_count < (CONTEXT_BITS+1)'(CONTEXTS)) || queue_pop);
+  link_writes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(link_write && reclaim_push));
+
+  appended_chain_held: assert property (@(posedge clk) disable iff (!rst_n)
+    append_valid |-> !free_blocks[append_first] && !free_blocks[append_last]);
 
 endmodule
