@@ -129,8 +129,11 @@ Review of the plan
        release per cycle and a small reclaim queue, the merger stalled for
        about 170 cycles while the leading channel wrote 48 more entries.
      - Minor
-     - The reclaim queue has CONTEXTS entries, and the merger never stalls
-       except on an empty head.
+     - Poisoned chains wait in one reclaim list threaded through the link
+       table, which can hold the whole pool, and the merger never stalls
+       except on an empty head. A queue of CONTEXTS entries, as first planned,
+       was shown by the merger pipeline model to overflow when one context is
+       poisoned again before its first chain is freed.
      - errors, with a loss that poisons every context at 600 ns of skew
    * - 12
      - A register packet's header word is accepted, core_rst_n asserts, and
