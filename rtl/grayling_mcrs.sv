@@ -389,6 +389,7 @@ module grayling_mcrs
     .head_pop               (head_pop),
     .ready_epoch            (ready_epoch),
     .ready_position         (ready_position),
+    .progress_update        (progress_update),
     .deskew_overflow        (deskew_overflow),
     .deskew_flush           (deskew_flush),
     .joined                 (joined),

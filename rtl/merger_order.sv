@@ -1,0 +1,232 @@
+// Merger pick stage: key order between the deskew heads, joining, the EPAM hold and leaving.
+module merger_order
+  import mcrs_pkg::*;
+#(
+  parameter int HOLD_CYCLES = 880,
+  parameter int STALL_CYCLES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [1:0]  channel_enabled,    // merger's applied view
+  input  logic        config_pending,
+  input  logic [1:0]  parser_locked,
+  input  logic [1:0]  deskew_overflow,
+
+  input  logic [1:0]  head_valid,
+  input  logic [1:0]  head_kind [2],
+  input  logic [1:0]  head_epoch,
+  input  logic [15:0] head_position [2],
+  input  logic [15:0] head_sequence [2],  // EPAM sequence, lanes 1 and 2
+  input  logic [1:0]  ready_epoch,
+  input  logic [15:0] ready_position [2],
+  input  logic [1:0]  progress_update,    // parser handled a quantum
+
+  output logic [1:0]  head_pop,
+  output logic [1:0]  pass,               // popped head goes down the pipeline, one-hot or zero
+  output logic [1:0]  deskew_flush,
+  output logic [1:0]  joined,
+  output logic [1:0]  joined_next,
+  output logic [1:0]  leaving
+);
+
+  // STATE
+  logic        epoch_parity;               // E, parity of the last EPAM passed
+  logic [15:0] sequence_next;              // M + 1
+  logic [9:0]  epam_age [2];              // cycles an EPAM has stood at the head
+  logic [1:0]  locked_before;
+  logic [1:0]  flushing;
+  logic [4:0]  stall_count [2];
+
+  assign deskew_flush = flushing;
+
+  // HEAD VIEW
+  // A head of a channel being flushed this cycle, or of a channel whose
+  // parser has just unlocked, is stale and is not seen.
+  logic [1:0]  usable;
+  logic [1:0]  head_is_epam;
+  logic [1:0]  is_epam;
+  logic [16:0] head_key [2];
+  logic [16:0] progress_key [2];
+  logic [1:0]  sequence_passed;
+  logic        same_sequence;
+  logic        channel0_older;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      usable[c]            = head_valid[c] & ~flushing[c] & parser_locked[c];
+      head_is_epam[c]      = head_kind[c] == KIND_EPAM;
+      is_epam[c]           = usable[c] & head_is_epam[c];
+      head_key[c]          = {head_epoch[c] ^ epoch_parity, head_position[c]};
+      progress_key[c]      = {ready_epoch[c] ^ epoch_parity, ready_position[c]};
+      sequence_passed[c]   = 16'(head_sequence[c] - sequence_next) >= 16'h8000;
+    end
+    same_sequence  = head_sequence[0] == head_sequence[1];
+    channel0_older = 16'(head_sequence[0] - head_sequence[1]) >= 16'h8000;
+  end
+
+  // PICK
+  logic [1:0] discard;
+  logic [1:0] join_request;
+  logic       one_joined;
+
+  // The hold and the lone join are timed from the moment the EPAM reached the
+  // head, not from the moment the other channel left, because a channel that
+  // leaves at its own EPAM has already kept this one waiting.
+  logic [1:0] epam_aged;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      epam_aged[c] = epam_age[c] >= 10'(HOLD_CYCLES - 1);
+    end
+  end
+  assign one_joined     = joined[0] ^ joined[1];
+
+  always_comb begin
+    pass         = 2'b00;
+    discard      = 2'b00;
+    join_request = 2'b00;
+
+    if (joined == 2'b11) begin
+      // Channel 0 goes first at equal keys.
+      if (head_valid[1]) begin
+        pass[0] = head_valid[0] & (head_key[0] <= head_key[1]);
+      end else begin
+        pass[0] = head_valid[0] & (progress_key[1] >= head_key[0]);
+      end
+      if (head_valid[0]) begin
+        pass[1] = head_valid[1] & (head_key[1] < head_key[0]);
+      end else begin
+        pass[1] = head_valid[1] & (progress_key[0] >= head_key[1]);
+      end
+    end else if (one_joined) begin
+      for (int c = 0; c < 2; c++) begin
+        if (joined[c]) begin
+          if (channel_enabled[1-c] & is_epam[c] & ~config_pending) begin
+            // EPAM hold while the other enabled channel is out
+            if (is_epam[1-c] & same_sequence) begin
+              join_request[1-c] = 1'b1;
+              pass[0]           = 1'b1;
+            end else begin
+              pass[c] = epam_aged[c];
+            end
+          end else begin
+            pass[c] = usable[c];
+          end
+        end else if (usable[c]) begin
+          // The other channel is out: it keeps only an EPAM that may still join.
+          if (~channel_enabled[c] | ~is_epam[c] | sequence_passed[c] | config_pending) begin
+            discard[c] = 1'b1;
+          end
+        end
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (usable[c] & (~channel_enabled[c] | ~is_epam[c] | config_pending)) begin
+          discard[c] = 1'b1;
+        end
+      end
+      if (~config_pending) begin
+        if (channel_enabled == 2'b11) begin
+          if (is_epam[0] & is_epam[1]) begin
+            if (same_sequence) begin
+              join_request = 2'b11;
+              pass[0]      = 1'b1;
+            end else if (channel0_older) begin
+              discard[0] = 1'b1;
+            end else begin
+              discard[1] = 1'b1;
+            end
+          end else if (is_epam[0] | is_epam[1]) begin
+            if (|(epam_aged & is_epam)) begin
+              join_request = is_epam;
+              pass         = is_epam;
+            end
+          end
+        end else begin
+          for (int c = 0; c < 2; c++) begin
+            if (channel_enabled[c] & is_epam[c]) begin
+              join_request[c] = 1'b1;
+              pass[c]         = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    head_pop = pass | discard;
+  end
+
+  // LEAVING
+  // A channel leaves when its parser unlocks (its own reset included), when
+  // its head is empty and its progress stops for STALL_CYCLES while joined,
+  // or when it is disabled.
+  // An overflow on either channel makes both leave.
+  logic [1:0] unlock_edge;
+  logic [1:0] stalled;
+  logic       overflow_any;
+  logic [1:0] flush_request;
+
+  assign overflow_any = |deskew_overflow;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      unlock_edge[c]   = locked_before[c] & ~parser_locked[c];
+      stalled[c]       = stall_count[c] >= 5'(STALL_CYCLES - 1);
+      leaving[c]       = joined[c] & (~parser_locked[c] | stalled[c] | ~channel_enabled[c] | overflow_any);
+      flush_request[c] = leaving[c] | unlock_edge[c] | overflow_any;
+      joined_next[c]   = (joined[c] | join_request[c]) & ~leaving[c] & ~overflow_any & parser_locked[c];
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      joined        <= 2'b00;
+      epam_age[0]   <= 10'd0;
+      epam_age[1]   <= 10'd0;
+      epoch_parity  <= 1'b0;
+      sequence_next <= 16'd0;
+      locked_before <= 2'b00;
+      flushing      <= 2'b00;
+    end else begin
+      joined        <= joined_next;
+      locked_before <= parser_locked;
+      flushing      <= flush_request;
+
+      for (int c = 0; c < 2; c++) begin
+        if (pass[c] & head_is_epam[c]) begin
+          epoch_parity  <= head_sequence[c][0];
+          sequence_next <= head_sequence[c] + 16'd1;
+        end
+      end
+
+      for (int c = 0; c < 2; c++) begin
+        if (~is_epam[c] | head_pop[c]) begin
+          epam_age[c] <= 10'd0;
+        end else if (~epam_aged[c]) begin
+          epam_age[c] <= epam_age[c] + 10'd1;
+        end
+      end
+    end
+  end
+
+  // Progress watch. A joined channel whose parser has handled no quantum for
+  // STALL_CYCLES has a stopped clock, however many entries it still holds.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        stall_count[c]  <= 5'd0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (~joined[c] | progress_update[c]) begin
+          stall_count[c] <= 5'd0;
+        end else if (~stalled[c]) begin
+          stall_count[c] <= stall_count[c] + 5'd1;
+        end
+      end
+    end
+  end
+
+endmodule
