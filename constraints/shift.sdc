@@ -1,0 +1,65 @@
+# Times in ps, capacitances in fF.
+
+# CLOCKS
+# The root clock muxes hand every tree to scan_clk, so it is the only clock.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup [expr {0.03 * 10000}] [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rx0_clk rx1_clk scan_clk}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their arcs carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# MODE
+# Shift mode: the root clock muxes pass scan_clk, synchronized resets are held off and SRAMs are idle.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode: scan flops take SI and clock gates are held open.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset released while it shifts.
+set_case_analysis 1 [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rx0_clk rx1_clk}]
+set_load 3 [all_outputs]
+
+# TESTER
+# The tester drives and strobes every port 2 ns from scan_clk at the mean register clock.
+source /opt/signoff/sdc.tcl
+set tester_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$tester_edge -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$tester_edge -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$tester_edge -max 2000 [all_outputs]
+set_output_delay {*}$tester_edge -min 0 [all_outputs]
+
+# ELASTIC BUFFER 0 IN SHIFT
+# scan_clk reaches the write side through rx0_clk's short tree and the core side through
+# the long core tree, so the crossings of the functional mode become same-clock paths
+# with a large skew. None of them carries shift data: quantum_q takes SI while shifting.
+set_false_path -hold -from [get_cells u_eb0.entry_q*] -to [get_cells u_eb0.quantum_q*]
+# The synchronizers are off the chains, and nothing that shifts reads what they capture.
+set_false_path -hold -from [get_cells u_eb0.wr_gray_q*] -to [get_cells u_eb0.u_wr_gray_sync.stage*]
+# The synchronizers are off the chains, and nothing that shifts reads what they capture.
+set_false_path -hold -from [get_cells u_eb0.rx_running_q*] -to [get_cells u_eb0.u_rx_state_sync.stage*]
+# The synchronizers are off the chains, and nothing that shifts reads what they capture.
+set_false_path -hold -from [get_cells u_eb0.slipped_q*] -to [get_cells u_eb0.u_slipped_sync.stage*]
+
+# ELASTIC BUFFER 1 IN SHIFT
+# scan_clk reaches the write side through rx1_clk's short tree and the core side through
+# the long core tree, so the crossings of the functional mode become same-clock paths
+# with a large skew. None of them carries shift data: quantum_q takes SI while shifting.
+set_false_path -hold -from [get_cells u_eb1.entry_q*] -to [get_cells u_eb1.quantum_q*]
+# The synchronizers are off the chains, and nothing that shifts reads what they capture.
+set_false_path -hold -from [get_cells u_eb1.wr_gray_q*] -to [get_cells u_eb1.u_wr_gray_sync.stage*]
+# The synchronizers are off the chains, and nothing that shifts reads what they capture.
+set_false_path -hold -from [get_cells u_eb1.rx_running_q*] -to [get_cells u_eb1.u_rx_state_sync.stage*]
+# The synchronizers are off the chains, and nothing that shifts reads what they capture.
+set_false_path -hold -from [get_cells u_eb1.slipped_q*] -to [get_cells u_eb1.u_slipped_sync.stage*]

@@ -1,0 +1,26 @@
+# Layout settings, by stage of the flow.
+
+# SYNTHESIS
+# The context count is the RTL's default; a trial may name another (make CONTEXTS=64).
+CONTEXTS ?=
+SYNTH_EFFORT ?= medium
+
+# FLOORPLAN
+# Core from measured cell and macro area at this utilization, 2:1, in whole rows and sites.
+CORE_UTILIZATION ?= 62
+CORE_MARGIN ?= 2.16
+# Pin channel between facing macros, and the rows' halo around every macro.
+MACRO_CHANNEL ?= 14
+MACRO_HALO ?= 1.08
+
+# PLACEMENT
+PLACE_DENSITY ?= 0.65
+SETUP_MARGIN ?= 0
+
+# CLOCK TREES
+CTS_MAX_SKEW ?= 50
+HOLD_MARGIN ?= 5
+SHIFT_HOLD_MARGIN ?= 15
+
+# ROUTING
+ROUTE_ADJUSTMENT ?= 0.25

@@ -1,0 +1,126 @@
+# DESIGN
+read_db $::env(FLOW_OUT)/place.odb
+source flow/common.tcl
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# The platform's clock wire value is far above M5's, where the trunks run.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well before the
+# registers. Their clock pins leave the net while the trees are built. Each then gets
+# a leaf buffer of its own beside its pin, driven by the same net as the nearest leaf
+# of the core tree, so that it is clocked with the flops without loading that leaf.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  dict set sram_clocks [$inst getName] [$pin getNet]
+  $pin disconnect
+}
+
+# TREES
+# One tree from each root clock mux. Skew and insertion are held under 60 ps and
+# 380 ps per domain, the skew limit with 10 ps to spare for routing.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 24 -max_skew $::env(CTS_MAX_SKEW)
+
+proc register_clock_pin {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFFH|DFFASRH)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+# Nets below a root that drive register clock pins, found through the tree's buffers.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[register_clock_pin $iterm]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+set sram_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+dict for {name root} $sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [leaf_nets $root] {
+    lassign [driver_place $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  }
+  set buffer_name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]"
+  set buffer [odb::dbInst_create $block $sram_leaf $buffer_name]
+  set net [odb::dbNet_create $block $buffer_name]
+  $net setSigType CLOCK
+  # Outside the macro, on the side of its pin edge, for the legalizer to settle.
+  set macro_box [[$block findInst $name] getBBox]
+  set step [ord::microns_to_dbu 1.5]
+  if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} { set step [expr {-$step}] }
+  $buffer setLocation [expr {$x + $step}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "sram clock: %s beside the leaf on %s, %.1f um away" $name [$parent getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# TIMING AFTER THE TREE
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(FLOW_OUT)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 20 -format full -fields {fanout capacitance slew} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full -digits 1 > $reports/cts_hold_paths.txt
+report_design_area
+
+save_stage cts

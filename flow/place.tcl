@@ -1,0 +1,48 @@
+# DESIGN
+read_db $::env(FLOW_OUT)/power.odb
+source flow/common.tcl
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# FIRST PLACEMENT
+# By wire length alone, to give the scan chains and test buffers their places.
+set density $::env(PLACE_DENSITY)
+global_placement -density $density
+
+source flow/scan_stitch.tcl
+source flow/test_buffers.tcl
+
+# The root clock muxes are the sources of the trees and stay as synthesized.
+set_dont_touch [get_cells {u_core_clk_mux.* u_rx0_clk_mux.* u_rx1_clk_mux.*}]
+
+# PORT BUFFERS
+# Every other port gets a buffer of its own.
+buffer_ports -inputs -outputs
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $density
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(FLOW_OUT)
+report_worst_slack -max -digits 1
+report_tns -digits 1
+foreach clock {core_clk rx0_clk rx1_clk} {
+  report_checks -path_delay max -path_group $clock -format end -group_path_count 1 -digits 1
+}
+report_checks -path_delay max -group_path_count 20 -format full -fields {fanout capacitance slew} -digits 1 > $reports/place_paths.txt
+report_checks -path_delay max -format end -group_path_count 500 -digits 1 > $reports/place_ends.txt
+report_design_area
+
+save_stage place

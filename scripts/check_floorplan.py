@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import math
+import re
+import sys
+
+UTILIZATION_PCT = 62.0
+ASPECT = 2.0
+ROW_UM = 0.27
+CHANNEL_UM = 14.0
+MACRO_ROW_UM = 84.0
+CHAINS = 8
+CORE_CHAINS = 6
+SIGNAL_TOP_LAYER = "M7"
+SUPPLY_LAYERS = ("M8", "M9")
+
+# West to east along the south edge.
+PORT_ORDER = [
+    "rx0_clk", "rx0_rst_n", "rx0_data", "rx0_ctrl", "rx0_uncorr",
+    "rx1_clk", "rx1_rst_n", "rx1_data", "rx1_ctrl", "rx1_uncorr",
+    "core_clk", "core_rst_n", "out_valid", "out_ready", "out_data", "out_start", "out_end",
+    "out_bytes", "out_error", "out_llid",
+    "cfg_in_valid", "cfg_in_ready", "cfg_in_data", "cfg_out_valid", "cfg_out_ready", "cfg_out_data",
+    "scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out",
+]
+
+MACRO_SIZES = {
+    "fakeram_256x128": (16.72, 84.0),
+    "fakeram_256x64": (16.72, 42.0),
+    "fakeram7_256x34": (8.93, 42.0),
+    "fakeram7_64x28": (14.63, 6.0),
+}
+
+# Orientations that turn each macro's pins and clock pin towards its channel and the core.
+MACRO_ORIENTATIONS = {
+    "fakeram_256x128": {"S", "FS"},
+    "fakeram_256x64": {"S"},
+    "fakeram7_256x34": {"FS"},
+    "fakeram7_64x28": {"N"},
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    if not sizes:
+        raise CheckError("no cell sizes in the LEF files")
+    return sizes
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            match = re.fullmatch(r"(\w+)\s*[?:]?=\s*(.*)", line)
+            if not match:
+                raise CheckError(f"{path}:{number}: cannot parse '{line}'")
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError(f"{path}: no units or die area")
+    scale = float(units.group(1))
+    design = {"die": [int(value) / scale for value in die.groups()]}
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        raise CheckError(f"{path}: no rows")
+    design["rows"] = [(int(x) / scale, int(y) / scale, int(nx) * int(sx) / scale, int(ny) * max(int(sy), 1) / scale)
+                      for x, y, nx, ny, sx, sy in rows]
+
+    components = section(text, "COMPONENTS", path)
+    design["components"] = []
+    for entry in components.split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            if entry.strip() and not entry.strip().startswith("END"):
+                raise CheckError(f"{path}: unparsed component '{entry.strip()[:60]}'")
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+        design["components"].append({
+            "name": name, "master": master,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        })
+
+    pins = section(text, "PINS", path)
+    design["pins"] = []
+    for entry in pins.split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            if entry.strip() and not entry.strip().startswith("END"):
+                raise CheckError(f"{path}: unparsed pin '{entry.strip()[:60]}'")
+            continue
+        name, _, rest = match.groups()
+        use = re.search(r"\+\s+USE\s+(\w+)", rest)
+        layer = re.search(r"LAYER\s+(\S+)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        design["pins"].append({
+            "name": name, "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+        })
+    return design
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"{path}: no {name} section")
+    return match.group(1)
+
+
+def core_box(design):
+    west = min(row[0] for row in design["rows"])
+    south = min(row[1] for row in design["rows"])
+    east = max(row[0] + row[2] for row in design["rows"])
+    north = max(row[1] + ROW_UM for row in design["rows"])
+    return west, south, east, north
+
+
+def check_outline(design, settings, sizes, failures):
+    if float(settings.get("CORE_UTILIZATION", "nan")) != UTILIZATION_PCT:
+        failures.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION_PCT}")
+    west, south, east, north = core_box(design)
+    width, height = east - west, north - south
+    if abs(width / height - ASPECT) > 0.01:
+        failures.append(f"core is {width:.2f} x {height:.2f} um, not {ASPECT}:1")
+
+    # The core is sized for the target from the synthesized area; placement adds the
+    # taps, port and test buffers and repairs, which may take it a few points higher.
+    areas = {"macros": 0.0, "taps": 0.0, "fill": 0.0, "cells": 0.0}
+    counts = {"macros": 0, "taps": 0, "fill": 0, "cells": 0}
+    for component in design["components"]:
+        if component["master"] not in sizes:
+            raise CheckError(f"no LEF size for {component['master']}")
+        cell_width, cell_height = sizes[component["master"]]
+        master = component["master"]
+        kind = "macros" if master in MACRO_SIZES else "taps" if master.startswith("TAPCELL") \
+            else "fill" if master.startswith(("FILLER", "DECAP")) else "cells"
+        areas[kind] += cell_width * cell_height
+        counts[kind] += 1
+    utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / (width * height)
+    if not UTILIZATION_PCT - 0.5 <= utilization <= UTILIZATION_PCT + 8:
+        failures.append(f"placed utilization {utilization:.1f}% is not within {UTILIZATION_PCT - 0.5} to {UTILIZATION_PCT + 8}%")
+    print(f"placed cells {counts['cells']} (taps {counts['taps']}, fill {counts['fill']}, macros {counts['macros']})")
+    print(f"core {width:.2f} x {height:.2f} um, cells {areas['cells']:.0f} um2, taps {areas['taps']:.0f} um2, "
+          f"macros {areas['macros']:.0f} um2, utilization {utilization:.1f}%")
+    return west, south, east, north
+
+
+def check_macros(design, core, halo, failures):
+    west, south, east, north = core
+    macros = [component for component in design["components"] if component["master"] in MACRO_SIZES]
+    counts = {}
+    for macro in macros:
+        counts[macro["master"]] = counts.get(macro["master"], 0) + 1
+    expected = {"fakeram_256x128": 8, "fakeram_256x64": 2, "fakeram7_256x34": 2, "fakeram7_64x28": 2}
+    if counts != expected:
+        failures.append(f"macros {counts}, expected {expected}")
+
+    boxes = []
+    for macro in macros:
+        width, height = MACRO_SIZES[macro["master"]]
+        if macro["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+        boxes.append((macro["name"], box))
+        if macro["orient"] not in MACRO_ORIENTATIONS[macro["master"]]:
+            failures.append(f"{macro['name']} is {macro['orient']}, expected one of {sorted(MACRO_ORIENTATIONS[macro['master']])}")
+        if box[0] < west - 1e-3 or box[1] < south - 1e-3 or box[2] > east + 1e-3 or box[3] > north + 1e-3:
+            failures.append(f"{macro['name']} leaves the core")
+        if macro["master"] != "fakeram7_64x28" and box[3] < north - MACRO_ROW_UM - ROW_UM:
+            failures.append(f"{macro['name']} is not in the north row")
+        if macro["master"] == "fakeram_256x64" and box[0] - west >= ROW_UM:
+            failures.append(f"{macro['name']} is not on the west edge")
+
+    # Banks face each other in pairs, so their orientations alternate from the west.
+    banks = sorted((macro for macro in macros if macro["master"] == "fakeram_256x128"), key=lambda macro: macro["x"])
+    if [macro["orient"] for macro in banks] != ["S", "FS"] * (len(banks) // 2):
+        failures.append(f"bank orientations {[macro['orient'] for macro in banks]} do not form facing pairs")
+
+    # Each side of a macro meets a core edge or another macro, leaves a gap that the
+    # keep-outs close to rows, or leaves a channel wide enough for rows with taps.
+    for name, box in boxes:
+        for side in range(4):
+            gap = side_gap(box, side, core, [other for other_name, other in boxes if other_name != name])
+            if 2 * halo + ROW_UM <= gap < CHANNEL_UM - 1e-3:
+                failures.append(f"{name} leaves a {gap:.2f} um sliver on its {('west', 'south', 'east', 'north')[side]} side")
+
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            if box[0] < other_box[2] - 1e-3 and other_box[0] < box[2] - 1e-3 and box[1] < other_box[3] - 1e-3 and other_box[1] < box[3] - 1e-3:
+                failures.append(f"{name} overlaps {other}")
+
+    # Keep-outs: no standard cell inside a macro's halo.
+    cells = [component for component in design["components"]
+             if component["master"] not in MACRO_SIZES and component["x"] is not None]
+    intruders = 0
+    for name, box in boxes:
+        for cell in cells:
+            if box[0] - halo + 1e-3 < cell["x"] < box[2] + halo - 1e-3 and box[1] - halo + 1e-3 < cell["y"] < box[3] + halo - 1e-3:
+                intruders += 1
+    if intruders:
+        failures.append(f"{intruders} cells stand inside the {halo} um keep-out of a macro")
+    print(f"macros: {len(macros)} placed")
+
+
+def side_gap(box, side, core, others):
+    """Distance from one side of a box to the core edge or the nearest box facing it."""
+    west, south, east, north = core
+    limit = (box[0] - west, box[1] - south, east - box[2], north - box[3])[side]
+    for other in others:
+        if side in (0, 2) and not (other[1] < box[3] - 1e-3 and box[1] < other[3] - 1e-3):
+            continue
+        if side in (1, 3) and not (other[0] < box[2] - 1e-3 and box[0] < other[2] - 1e-3):
+            continue
+        gap = (box[0] - other[2], box[1] - other[3], other[0] - box[2], other[1] - box[3])[side]
+        if gap > -1e-3:
+            limit = min(limit, gap)
+    return limit
+
+
+def check_pins(design, core, failures):
+    die_south = design["die"][1]
+    signal_pins = [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
+    expected = []
+    names = {pin["name"] for pin in signal_pins}
+    for base in PORT_ORDER:
+        bits = [name for name in names if re.fullmatch(rf"{base}(\[\d+\])?", name)]
+        if not bits:
+            failures.append(f"no port {base}")
+        expected += sorted(bits, key=lambda name: -int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0)
+    extra = names - set(expected)
+    if extra:
+        failures.append(f"ports outside the order: {sorted(extra)[:5]}")
+    for pin in signal_pins:
+        if pin["x"] is None or abs(pin["y"] - die_south) > 0.5:
+            failures.append(f"pin {pin['name']} is not on the south edge")
+        if pin["layer"] and int(pin["layer"].lstrip("M")) > int(SIGNAL_TOP_LAYER.lstrip("M")):
+            failures.append(f"pin {pin['name']} is on {pin['layer']}")
+    placed = sorted((pin for pin in signal_pins if pin["x"] is not None), key=lambda pin: pin["x"])
+    order = [pin["name"] for pin in placed]
+    if order != expected:
+        first = next(index for index, (got, want) in enumerate(zip(order, expected)) if got != want) if len(order) == len(expected) else 0
+        failures.append(f"south pins out of order from position {first}: {order[first:first + 3]} where {expected[first:first + 3]} belong")
+    supply = [pin for pin in design["pins"] if pin["use"] in ("POWER", "GROUND")]
+    if not supply or any(pin["layer"] != SUPPLY_LAYERS[1] for pin in supply):
+        failures.append(f"supply pins must be on {SUPPLY_LAYERS[1]}")
+    print(f"pins: {len(placed)} signal pins on the south edge, {len(supply)} supply pins")
+
+
+def check_layers(settings_text, failures):
+    layers = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)", settings_text)
+    if not layers or layers.group(2) != SIGNAL_TOP_LAYER:
+        failures.append(f"signal routing must stop at {SIGNAL_TOP_LAYER}")
+    clock = re.search(r"-clock\s+(M\d)-(M\d)", settings_text)
+    if clock and clock.group(2) != SIGNAL_TOP_LAYER:
+        failures.append(f"clock routing must stop at {SIGNAL_TOP_LAYER}")
+    for layer in SUPPLY_LAYERS:
+        if not re.search(rf"add_pdn_stripe .*-layer {layer}\b", settings_text):
+            failures.append(f"no power mesh on {layer}")
+    if not re.search(r"define_pdn_grid .*-pins M9", settings_text):
+        failures.append("supply pins are not on M9")
+
+
+def check_chains(design, path, failures):
+    chains = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["chain", "clock", "position", "instance"]:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise CheckError(f"{path}:{number}: cannot parse '{line.strip()}'")
+            chains.setdefault(int(fields[0]), []).append((fields[1], fields[3]))
+    if sorted(chains) != list(range(CHAINS)):
+        failures.append(f"chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
+    clocks = [sorted({clock for clock, _ in chains.get(chain, [])}) for chain in range(CHAINS)]
+    expected = [["core_clk"]] * CORE_CHAINS + [["rx0_clk"], ["rx1_clk"]]
+    if clocks != expected:
+        failures.append(f"chain clocks {clocks}, expected {expected}")
+    scan_flops = {component["name"].replace("\\", "") for component in design["components"] if component["master"].startswith("SDFH")}
+    stitched = [name.replace("\\", "") for chain in chains.values() for _, name in chain]
+    if len(stitched) != len(set(stitched)):
+        failures.append("a flop is on two chains")
+    if set(stitched) != scan_flops:
+        failures.append(f"{len(scan_flops - set(stitched))} scan flops off the chains, {len(set(stitched) - scan_flops)} chain entries not scan flops")
+    synchronizers = [name for name in stitched if re.search(r"_sync\.(stage|chain)\[", name)]
+    if synchronizers:
+        failures.append(f"synchronizer flops on a chain: {synchronizers[:3]}")
+    lengths = [len(chains.get(chain, [])) for chain in range(CHAINS)]
+    print(f"chains: lengths {lengths}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
+    parser.add_argument("--config", required=True, help="flow settings (make variables)")
+    parser.add_argument("--chains", required=True, help="scan chain list of the placement stage")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cell and macro sizes")
+    parser.add_argument("--scripts", nargs="+", default=["flow/floorplan.tcl", "flow/power.tcl"],
+                        help="flow scripts that set routing layers and the grid")
+    arguments = parser.parse_args()
+
+    failures = []
+    try:
+        settings = read_config(arguments.config)
+        design = read_def(arguments.layout)
+        sizes = read_sizes(arguments.lef)
+        scripts = ""
+        for script in arguments.scripts:
+            with open(script) as handle:
+                scripts += handle.read()
+        core = check_outline(design, settings, sizes, failures)
+        check_macros(design, core, float(settings.get("MACRO_HALO", "nan")), failures)
+        check_pins(design, core, failures)
+        check_layers(scripts, failures)
+        check_chains(design, arguments.chains, failures)
+    except (OSError, CheckError, ValueError) as error:
+        print(f"FLOORPLAN CHECK ERROR: {error}")
+        return 2
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    print("FLOORPLAN CHECK", "FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
