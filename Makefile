@@ -1,0 +1,125 @@
+TOP := grayling_mcrs
+
+include tools/tools.mk
+include flow/config.mk
+
+THREADS ?= 8
+CPUS ?= 0-7
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH_OUT := build/synth
+FLOW_OUT := build/flow
+STAMPS := build/stamps
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
+export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
+export NETLIST := $(SYNTH_OUT)/$(TOP).v
+
+.PHONY: ci model all synth floorplan power place cts route eco final picture check-floorplan early clean FORCE
+all: final
+
+# CONTENT STAMPS
+# A step runs again only when the content of its inputs or its settings change, not
+# their dates: the stamp holds a hash of both and is rewritten only when that moves.
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+# SYNTHESIS
+$(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTHESIS_VERSION) CONTEXTS=$(CONTEXTS) $(SYNTH_EFFORT)))
+$(SYNTH_OUT)/$(TOP).v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_OUT)/$(TOP).results.txt
+synth: $(SYNTH_OUT)/$(TOP).v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and saves its own, with a DEF beside it.
+define layout_stage
+	@mkdir -p $(FLOW_OUT)
+	$(LAYOUT_STAGE) flow/$(1).tcl > $(FLOW_OUT)/$(1).log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/$(1).log | tail -20; exit 1; }
+endef
+
+# The DEF is written with the database.
+$(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb ;
+
+FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
+$(eval $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL)))
+$(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call layout_stage,floorplan)
+floorplan: $(FLOW_OUT)/floorplan.odb
+
+$(eval $(call stamp,power,$(FLOW_OUT)/floorplan.odb flow/common.tcl flow/power.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(MACRO_HALO)))
+$(FLOW_OUT)/power.odb: $(STAMPS)/power.sha
+	$(call layout_stage,power)
+power: $(FLOW_OUT)/power.odb
+
+PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/test_buffers.tcl constraints/func.sdc
+$(eval $(call stamp,place,$(FLOW_OUT)/power.odb $(PLACE_SCRIPTS),$(LAYOUT_VERSION) $(PLACE_DENSITY) $(SETUP_MARGIN)))
+$(FLOW_OUT)/place.odb: $(STAMPS)/place.sha
+	$(call layout_stage,place)
+place: $(FLOW_OUT)/place.odb
+
+$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(FLOW_OUT)/cts.odb: $(STAMPS)/cts.sha
+	$(call layout_stage,cts)
+cts: $(FLOW_OUT)/cts.odb
+
+$(eval $(call stamp,route,$(FLOW_OUT)/cts.odb flow/common.tcl flow/route.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(FLOW_OUT)/route.odb: $(STAMPS)/route.sha
+	$(call layout_stage,route)
+route: $(FLOW_OUT)/route.odb
+
+$(eval $(call stamp,eco,$(FLOW_OUT)/route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_VERSION) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SHIFT_HOLD_MARGIN)))
+$(FLOW_OUT)/eco.odb: $(STAMPS)/eco.sha
+	$(call layout_stage,eco)
+eco: $(FLOW_OUT)/eco.odb
+
+$(eval $(call stamp,final,$(FLOW_OUT)/eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
+$(FLOW_OUT)/final.odb: $(STAMPS)/final.sha
+	$(call layout_stage,final)
+
+$(eval $(call stamp,gds,$(FLOW_OUT)/final.def flow/gds.py,$(PLATFORM_DIR)))
+$(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
+	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+final: $(FLOW_OUT)/final.gds
+
+# CHECKS AND PICTURE
+LEF_DIR := $(PLATFORM_DIR)/lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28,$(LEF_DIR)/$(macro).lef)
+
+check-floorplan: $(FLOW_OUT)/place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/place.def --config flow/config.mk \
+	  --chains $(FLOW_OUT)/scan_chains.tsv --lef $(CELL_LEFS)
+
+# The layout picture is drawn by OpenROAD from the placed DEF.
+picture: doc/layout.png
+$(eval $(call stamp,picture,$(FLOW_OUT)/place.def flow/picture.tcl,$(PLATFORM_DIR)))
+doc/layout.png: $(STAMPS)/picture.sha
+	PICTURE_DEF=$(FLOW_OUT)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+
+# Constraints and taps of the placed layout, as CI judges them.
+early: $(FLOW_OUT)/place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def
+
+# CONTINUOUS INTEGRATION
+# The README's test command: functional sign-off checks, the full flow to the
+# routed database, the floorplan and flow checks, and the early constraint run.
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) final
+	$(MAKE) check-floorplan
+	python3 scripts/check_flow.py --log $(FLOW_OUT)/final.log --drc $(FLOW_OUT)/route_drc.rpt $(FLOW_OUT)/eco_drc.rpt
+	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
+
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf $(SYNTH_OUT) $(FLOW_OUT) $(STAMPS)
