@@ -113,7 +113,7 @@ var
   stall: 0..STALL_LIMIT;        -- OLT quanta since the merger last acted with entries waiting
   loss_age: 0..LOSS_LIMIT;       -- OLT quanta since the last fault with a loss open
 
--- HELPERS
+-- FUNCTIONS
 
 function other(c: channel_t): channel_t;
 begin

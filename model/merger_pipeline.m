@@ -81,7 +81,7 @@ var
   reference_loss: array [channel_t] of boolean;
   starve: array [context_index_t] of 0..STARVE_LIMIT;
 
--- HELPERS
+-- FUNCTIONS
 
 function loss_open(): boolean;
 begin
