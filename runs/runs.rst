@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each layout run that decided something. Times are in ps, setup at the
+slow corner and hold at the fast one, from the router's own extraction unless the
+row says otherwise. Area is the placed standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - CONTEXTS trials, 48 to 64
+     - placement
+     - +23.8 to +28.6 (estimated wires)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,967 to 13,744
+     - ``contexts_trial.rst``
+   * - First routed layout, macros a few nm apart
+     - detailed route
+     - +17.2 (global-route estimate)
+     - 0
+     - +10.6 (global-route estimate)
+     - 0
+     - 8
+     - 12,822
+     - ``first_layout.rst``
+   * - Macros abutted and stacked apart, repair on extracted wires
+     - detailed route
+     - +15.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,778
+     - ``first_layout.rst``
+   * - Clean-clone CI flow of commit 8cd06b0 (reclaim list, merger fixes), 7 threads
+     - GDS
+     - +28.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 11,465 (placed); 73,588 cells routed
+     - this table
