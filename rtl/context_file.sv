@@ -96,15 +96,23 @@ module context_file
   end
 
   // MERGER READ
-  // The select is one-hot or zero, so an AND-OR tree replaces a wide mux.
-  always_comb begin
-    read_state = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (read_select[i]) begin
-        read_state = read_state | state[i];
-      end
+  // The select is one-hot or zero, so the read is an AND-OR. The OR is built
+  // as a balanced tree of six levels, which covers up to 64 contexts.
+  context_state_t read_tree [127];
+
+  for (genvar i = 0; i < 64; i++) begin : gen_read_leaf
+    if (i < CONTEXTS) begin : gen_used
+      assign read_tree[63+i] = read_select[i] ? state[i] : '0;
+    end else begin : gen_unused
+      assign read_tree[63+i] = '0;
     end
   end
+
+  for (genvar n = 0; n < 63; n++) begin : gen_read_node
+    assign read_tree[n] = read_tree[2*n+1] | read_tree[2*n+2];
+  end
+
+  assign read_state = read_tree[0];
 
   // TAG READS
   always_comb begin

@@ -21,18 +21,27 @@ module merger_order
   input  logic [1:0]  ready_epoch,
   input  logic [15:0] ready_position [2],
   input  logic [1:0]  progress_update,    // parser handled a quantum
+  input  logic        passed_epam,        // the read stage holds an EPAM passed last cycle
+  input  logic [15:0] passed_sequence,
+  input  logic [15:0] passed_sequence_next, // passed_sequence + 1
 
   output logic [1:0]  head_pop,
   output logic [1:0]  pass,               // popped head goes down the pipeline, one-hot or zero
   output logic [1:0]  deskew_flush,
   output logic [1:0]  joined,
-  output logic [1:0]  joined_next,
   output logic [1:0]  leaving
 );
 
   // STATE
-  logic        epoch_parity;               // E, parity of the last EPAM passed
-  logic [15:0] sequence_next;              // M + 1
+  // E and M take a passed EPAM one cycle late, from the read stage, which is
+  // bypassed meanwhile. That keeps the long pick path off their enables, and
+  // every compare against M is made for both values and selected last.
+  logic [15:0] sequence_last;              // M as registered
+  logic [15:0] sequence_last_next;         // M + 1 as registered
+  logic        epoch_parity;               // E
+  logic [1:0]  popped_before;
+
+  assign epoch_parity = passed_epam ? passed_sequence[0] : sequence_last[0];
   logic [9:0]  epam_age [2];              // cycles an EPAM has stood at the head
   logic [1:0]  locked_before;
   logic [1:0]  flushing;
@@ -40,15 +49,35 @@ module merger_order
 
   assign deskew_flush = flushing;
 
+  // Position compare as a two-level tree of 4-bit groups, to keep it short
+  function automatic logic position_below(logic [15:0] a, logic [15:0] b);
+    logic [3:1] group_equal;
+    logic [3:0] group_below;
+    for (int g = 0; g < 4; g++) begin
+      group_below[g] = a[4*g +: 4] < b[4*g +: 4];
+    end
+    for (int g = 1; g < 4; g++) begin
+      group_equal[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    return group_below[3]
+         | (group_equal[3] & group_below[2])
+         | (group_equal[3] & group_equal[2] & group_below[1])
+         | (group_equal[3] & group_equal[2] & group_equal[1] & group_below[0]);
+  endfunction
+
   // HEAD VIEW
   // A head of a channel being flushed this cycle, or of a channel whose
   // parser has just unlocked, is stale and is not seen.
   logic [1:0]  usable;
   logic [1:0]  head_is_epam;
   logic [1:0]  is_epam;
-  logic [16:0] head_key [2];
-  logic [16:0] progress_key [2];
+  logic        head0_first;                // channel 0's key at most channel 1's
+  logic        head1_first;                // channel 1's key below channel 0's
+  logic [1:0]  progress_reached;           // the other channel's progress reached this head's key
+  logic [15:0] ahead_of_passed [2];
+  logic [15:0] ahead_of_last [2];
   logic [1:0]  sequence_passed;
+  logic [1:0]  sequence_is_next;
   logic        same_sequence;
   logic        channel0_older;
 
@@ -57,11 +86,35 @@ module merger_order
       usable[c]            = head_valid[c] & ~flushing[c] & parser_locked[c];
       head_is_epam[c]      = head_kind[c] == KIND_EPAM;
       is_epam[c]           = usable[c] & head_is_epam[c];
-      head_key[c]          = {head_epoch[c] ^ epoch_parity, head_position[c]};
-      progress_key[c]      = {ready_epoch[c] ^ epoch_parity, ready_position[c]};
-      sequence_passed[c]   = 16'(head_sequence[c] - sequence_next) >= 16'h8000;
+      ahead_of_passed[c]   = head_sequence[c] - passed_sequence;
+      ahead_of_last[c]     = head_sequence[c] - sequence_last;
+      if (passed_epam) begin
+        sequence_passed[c]  = (ahead_of_passed[c] == 16'd0) | ahead_of_passed[c][15];
+        sequence_is_next[c] = head_sequence[c] == passed_sequence_next;
+      end else begin
+        sequence_passed[c]  = (ahead_of_last[c] == 16'd0) | ahead_of_last[c][15];
+        sequence_is_next[c] = head_sequence[c] == sequence_last_next;
+      end
     end
     same_sequence  = head_sequence[0] == head_sequence[1];
+
+    // Keys compare as {epoch parity differs from E, position}. Two keys of one
+    // epoch compare by position, and of two epochs the one in E is older, so
+    // E enters only at the last select.
+    if (head_epoch[0] == head_epoch[1]) begin
+      head0_first = ~position_below(head_position[1], head_position[0]);
+      head1_first = position_below(head_position[1], head_position[0]);
+    end else begin
+      head0_first = head_epoch[0] == epoch_parity;
+      head1_first = head_epoch[1] == epoch_parity;
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (ready_epoch[1-c] == head_epoch[c]) begin
+        progress_reached[c] = ~position_below(ready_position[1-c], head_position[c]);
+      end else begin
+        progress_reached[c] = head_epoch[c] == epoch_parity;
+      end
+    end
     channel0_older = 16'(head_sequence[0] - head_sequence[1]) >= 16'h8000;
   end
 
@@ -72,12 +125,13 @@ module merger_order
 
   // The hold and the lone join are timed from the moment the EPAM reached the
   // head, not from the moment the other channel left, because a channel that
-  // leaves at its own EPAM has already kept this one waiting.
+  // leaves at its own EPAM has already kept this one waiting. The age restarts
+  // in the cycle after a pop, since the next EPAM may follow at once.
   logic [1:0] epam_aged;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      epam_aged[c] = epam_age[c] >= 10'(HOLD_CYCLES - 1);
+      epam_aged[c] = (epam_age[c] >= 10'(HOLD_CYCLES - 1)) & ~popped_before[c];
     end
   end
   assign one_joined     = joined[0] ^ joined[1];
@@ -90,20 +144,21 @@ module merger_order
     if (joined == 2'b11) begin
       // Channel 0 goes first at equal keys.
       if (head_valid[1]) begin
-        pass[0] = head_valid[0] & (head_key[0] <= head_key[1]);
+        pass[0] = head_valid[0] & head0_first;
       end else begin
-        pass[0] = head_valid[0] & (progress_key[1] >= head_key[0]);
+        pass[0] = head_valid[0] & progress_reached[0];
       end
       if (head_valid[0]) begin
-        pass[1] = head_valid[1] & (head_key[1] < head_key[0]);
+        pass[1] = head_valid[1] & head1_first;
       end else begin
-        pass[1] = head_valid[1] & (progress_key[0] >= head_key[1]);
+        pass[1] = head_valid[1] & progress_reached[1];
       end
     end else if (one_joined) begin
       for (int c = 0; c < 2; c++) begin
         if (joined[c]) begin
-          if (channel_enabled[1-c] & is_epam[c] & ~config_pending) begin
-            // EPAM hold while the other enabled channel is out
+          // EPAM hold while the other enabled channel is out. Only EPAM M+1
+          // is held. EPAM M is the second of a pair whose first has passed.
+          if (channel_enabled[1-c] & is_epam[c] & sequence_is_next[c] & ~config_pending) begin
             if (is_epam[1-c] & same_sequence) begin
               join_request[1-c] = 1'b1;
               pass[0]           = 1'b1;
@@ -159,13 +214,13 @@ module merger_order
 
   // LEAVING
   // A channel leaves when its parser unlocks (its own reset included), when
-  // its head is empty and its progress stops for STALL_CYCLES while joined,
-  // or when it is disabled.
-  // An overflow on either channel makes both leave.
+  // its parser handles no quantum for STALL_CYCLES while joined, or when it
+  // is disabled. An overflow on either channel makes both leave.
   logic [1:0] unlock_edge;
   logic [1:0] stalled;
   logic       overflow_any;
   logic [1:0] flush_request;
+  logic [1:0] joined_next;
 
   assign overflow_any = |deskew_overflow;
 
@@ -182,11 +237,12 @@ module merger_order
   // REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      joined        <= 2'b00;
-      epam_age[0]   <= 10'd0;
-      epam_age[1]   <= 10'd0;
-      epoch_parity  <= 1'b0;
-      sequence_next <= 16'd0;
+      joined               <= 2'b00;
+      epam_age[0]          <= 10'd0;
+      epam_age[1]          <= 10'd0;
+      sequence_last        <= 16'd0;
+      sequence_last_next   <= 16'd1;
+      popped_before        <= 2'b00;
       locked_before <= 2'b00;
       flushing      <= 2'b00;
     end else begin
@@ -194,15 +250,14 @@ module merger_order
       locked_before <= parser_locked;
       flushing      <= flush_request;
 
-      for (int c = 0; c < 2; c++) begin
-        if (pass[c] & head_is_epam[c]) begin
-          epoch_parity  <= head_sequence[c][0];
-          sequence_next <= head_sequence[c] + 16'd1;
-        end
+      popped_before <= head_pop;
+      if (passed_epam) begin
+        sequence_last      <= passed_sequence;
+        sequence_last_next <= passed_sequence_next;
       end
 
       for (int c = 0; c < 2; c++) begin
-        if (~is_epam[c] | head_pop[c]) begin
+        if (~is_epam[c] | popped_before[c]) begin
           epam_age[c] <= 10'd0;
         end else if (~epam_aged[c]) begin
           epam_age[c] <= epam_age[c] + 10'd1;

@@ -25,6 +25,7 @@ module merger_pack
   input  logic [11:0]             upper_threshold,
   input  logic [10:0]             max_frame,
   input  logic [7:0]              last_word_limit,  // (max_frame - 1) / 16, -1 for no word
+  input  logic                    max_frame_zero,
   input  logic                    alloc_valid,
   input  logic [BLOCK_BITS-1:0]   alloc_block,
   input  logic                    reclaim_full,
@@ -70,14 +71,12 @@ module merger_pack
   logic        stop;
   logic        stop_is_start;
   logic        lane_error;
-  logic [11:0] threshold;
   logic        opens;
 
   assign count         = skip ? {1'b0, upper_count} : whole_count;
   assign stop          = skip ? upper_stop : whole_stop;
   assign stop_is_start = skip ? upper_stop_is_start : whole_stop_is_start;
   assign lane_error    = skip ? upper_lane_error : whole_lane_error;
-  assign threshold     = skip ? upper_threshold : whole_threshold;
   assign opens         = start_lane4 | (~skip & start_lane0);
 
   // MERGE
@@ -93,10 +92,34 @@ module merger_pack
   assign shifted  = {128'd0, whole_bytes} << {state.fill, 3'b000};
   assign held     = (state.fill != 4'd0) ? state.partial : 120'd0;
   assign window   = shifted | {72'd0, held};
-  assign total    = {1'b0, state.fill} + {1'b0, count};
-  assign overflow = total[4];
+  // With the skip pending the fill is zero and at most four bytes come, so
+  // only the whole view can fill a word.
+  logic [4:0] whole_total;
+
+  assign whole_total = {1'b0, state.fill} + {1'b0, whole_count};
+  assign total       = skip ? {2'b00, upper_count} : whole_total;
+  assign overflow    = ~skip & whole_total[4];
 
   // FRAME LENGTH
+  // The frame is cut when byte_count > max_frame - count. Both views are
+  // compared in parallel and the preamble skip selects the result last.
+  function automatic logic count_above(logic [10:0] value, logic [11:0] limit);
+    logic [2:1] group_equal;
+    logic [2:0] group_above;
+    logic [11:0] extended;
+    extended = {1'b0, value};
+    for (int g = 0; g < 3; g++) begin
+      group_above[g] = extended[4*g +: 4] > limit[4*g +: 4];
+    end
+    for (int g = 1; g < 3; g++) begin
+      group_equal[g] = extended[4*g +: 4] == limit[4*g +: 4];
+    end
+    return limit[11]
+         | group_above[2]
+         | (group_equal[2] & group_above[1])
+         | (group_equal[2] & group_equal[1] & group_above[0]);
+  endfunction
+
   logic        cut;
   logic        finish;
   logic [10:0] counted;
@@ -107,11 +130,17 @@ module merger_pack
   logic        word_a_allowed;
   logic        word_b_allowed;
 
-  assign cut            = threshold[11] | ({1'b0, state.byte_count} > threshold);
+  assign cut            = skip ? count_above(state.byte_count, upper_threshold)
+                               : count_above(state.byte_count, whole_threshold);
   assign finish         = stop | cut;
-  assign counted        = state.byte_count + {7'd0, count};
+  // byte_count's low four bits equal the fill, so the sum is the fill's and
+  // only a carry reaches the upper bits.
+  logic [6:0] byte_count_upper_next;
+
+  assign byte_count_upper_next = state.byte_count[10:4] + 7'd1;
+  assign counted               = {overflow ? byte_count_upper_next : state.byte_count[10:4], total[3:0]};
   assign final_count    = cut ? max_frame : counted;
-  assign empty          = cut ? (max_frame == 11'd0) : ((state.byte_count == 11'd0) & (count == 4'd0));
+  assign empty          = cut ? max_frame_zero : ((state.byte_count == 11'd0) & (count == 4'd0));
   assign word_index     = state.byte_count[10:4];
   assign limit_negative = last_word_limit[7];
   assign word_a_allowed = ~limit_negative & (word_index <= last_word_limit[6:0]);
@@ -136,6 +165,12 @@ module merger_pack
   assign block_for_b   = word_b & (state.write_word == 3'd7);
   assign need_block    = block_for_a | block_for_b;
   assign block_missing = need_block & ~alloc_valid;
+
+  // Without a stop or a cut the only word is a full one, so whether a block
+  // is missing then follows from the fill alone, ahead of the cut compare.
+  logic block_missing_continue;
+
+  assign block_missing_continue = overflow & (state.write_word == 3'd0) & ~alloc_valid;
   assign queue_blocked = finish & ~empty & descriptor_full;
 
   // POISON SERVICE
@@ -148,7 +183,7 @@ module merger_pack
   assign live           = mode_active & ~service_drop & take_quantum;
   assign words_go       = live & ~block_missing & ~queue_blocked;
   assign push           = live & finish & ~empty & ~block_missing & ~descriptor_full;
-  assign stays_active   = mode_active & ~service_drop & (~take_quantum | (~finish & ~block_missing));
+  assign stays_active   = mode_active & ~service_drop & (~take_quantum | (~finish & ~block_missing_continue));
   assign reclaim_needed = state.has_block & ~stays_active & ~push;
 
   assign alloc_take     = touch & words_go & need_block;
@@ -184,69 +219,69 @@ module merger_pack
   assign descriptor.context_index    = context_index;
 
   // NEXT STATE
+  // Only in_frame, discarding, has_block and the block numbers depend on the
+  // cut and the allocation. The counters take their running values whenever
+  // the frame stays open, also when it turns to discarding, where they are
+  // not used, which keeps them off the cut compare.
   logic old_over;
   logic new_frame;
   logic starts_poisoned;
+  logic cleared;
 
   assign old_over        = ~enabled | mode_idle | (take_quantum & stop);
   assign new_frame       = take_quantum & old_over & opens;
   assign starts_poisoned = loss_open | uncorr | chain_held;
+  assign cleared         = new_frame | old_over;
 
   always_comb begin
     next_state = state;
 
-    if (payload) begin
-      if (skip) begin
-        next_state.partial = {88'd0, upper_bytes};
-      end else if (overflow) begin
-        next_state.partial = {56'd0, window[191:128]};
-      end else begin
-        next_state.partial = window[119:0];
-      end
+    // Sweeps come with no bytes, so the partial word passes through them.
+    if (skip) begin
+      next_state.partial = {88'd0, upper_bytes};
+    end else if (overflow) begin
+      next_state.partial = {56'd0, window[191:128]};
+    end else begin
+      next_state.partial = window[119:0];
+    end
+
+    next_state.in_frame = new_frame | ~old_over;
+
+    if (new_frame) begin
+      next_state.discarding = starts_poisoned;
+    end else begin
+      next_state.discarding = ~old_over & ~stays_active;
+    end
+
+    if (stays_active) begin
+      next_state.has_block = state.has_block | alloc_take;
+    end else begin
+      next_state.has_block = chain_held;
     end
 
     if (new_frame) begin
-      next_state.in_frame     = 1'b1;
-      next_state.discarding   = starts_poisoned;
-      next_state.error        = 1'b0;
       next_state.skip_pending = start_lane4;
-      next_state.has_block    = chain_held;
-      next_state.fill         = 4'd0;
-      next_state.write_word   = 3'd0;
-      next_state.byte_count   = 11'd0;
-    end else if (old_over) begin
-      next_state.in_frame     = 1'b0;
-      next_state.discarding   = 1'b0;
-      next_state.error        = 1'b0;
+    end else if (old_over | take_quantum) begin
       next_state.skip_pending = 1'b0;
-      next_state.has_block    = chain_held;
-      next_state.fill         = 4'd0;
-      next_state.write_word   = 3'd0;
-      next_state.byte_count   = 11'd0;
-    end else if (stays_active) begin
-      if (take_quantum) begin
-        next_state.error        = state.error | lane_error;
-        next_state.skip_pending = 1'b0;
-        next_state.has_block    = state.has_block | alloc_take;
-        next_state.fill         = total[3:0];
-        next_state.write_word   = state.write_word + {2'b00, overflow};
-        next_state.byte_count   = counted;
-        if (need_block) begin
-          next_state.write_block = alloc_block;
-        end
-        if (need_block & ~state.has_block) begin
-          next_state.first_block = alloc_block;
-        end
-      end
-    end else begin
-      next_state.in_frame     = 1'b1;
-      next_state.discarding   = 1'b1;
-      next_state.error        = 1'b0;
-      next_state.skip_pending = take_quantum ? 1'b0 : state.skip_pending;
-      next_state.has_block    = chain_held;
-      next_state.fill         = 4'd0;
-      next_state.write_word   = 3'd0;
-      next_state.byte_count   = 11'd0;
+    end
+
+    if (cleared) begin
+      next_state.error      = 1'b0;
+      next_state.fill       = 4'd0;
+      next_state.write_word = 3'd0;
+      next_state.byte_count = 11'd0;
+    end else if (take_quantum) begin
+      next_state.error      = state.error | lane_error;
+      next_state.fill       = total[3:0];
+      next_state.write_word = state.write_word + {2'b00, overflow};
+      next_state.byte_count = counted;
+    end
+
+    if (alloc_take) begin
+      next_state.write_block = alloc_block;
+    end
+    if (alloc_take & ~state.has_block) begin
+      next_state.first_block = alloc_block;
     end
   end
 
