@@ -53,3 +53,12 @@ row says otherwise. Area is the placed standard-cell area without taps and fill.
      - 0
      - 11,465 (placed); 73,588 cells routed
      - this table
+   * - Full flow after the merger's loop rework, 8 threads
+     - GDS
+     - +30.4
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - not read; 58,036 cells synthesized
+     - this table

@@ -11,7 +11,7 @@ The specification, interface, review table and integration notes are in `doc/`.
 
 ## Status
 
-Not signed off. The figures below come from commit `8cd06b0` (a clean-clone `make ci` of the same RTL and flow scripts) unless a row says
+Not signed off. The figures below come from commit `8cd06b0` (a clean-clone `make ci`); the flow of the later merger commit gave setup +30.4 ps, hold +15.8 ps, 58,036 synthesized cells and no router DRC marker unless a row says
 otherwise; the run that gave each is named beside it.
 
 | Target | Limit | Measured | Run |
