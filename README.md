@@ -17,7 +17,7 @@ otherwise; the run that gave each is named beside it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Testbench, ten runs on the RTL | all pass | 10 of 10 pass | `signoff run --only design,bench` |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | pass, six survivors | `signoff run --only coverage,mutants` |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | pass, eight survivors | `signoff run --only coverage,mutants` |
 | Goodput of the sustained workload | 100% | 100% | bench run `workload` |
 | Frame latency, pins to first word | 24.8 ns | 17.3 ns | bench run `workload` |
 | Deskew high-water mark at 600 ns skew, +-100 ppm | 248 | 238 | bench run `ppm_skew` |
@@ -38,7 +38,7 @@ Open, each listed in `signoff/pending` or below:
 
 - No whole `signoff run` has been made yet. Only the function checks (design, bench)
   and the timing group (slack, electrical, clocks) have run.
-- Coverage (90% lines and branches) and the mutant bars pass, with six survivors that still need better tests (`signoff/pending`).
+- Coverage (90% lines and branches) and the mutant bars pass, with eight survivors that still need better tests (`signoff/pending`).
 - eqcheck of the last netlist against the RTL is not yet in CI.
 - The Gray-bus table, the skew and insertion script, the SLVT share, the scan shift
   simulation and the four-state simulation are not written yet.
