@@ -1,26 +1,27 @@
 First layout
 ============
 
-The first full run took the RTL at CONTEXTS = 48 from synthesis to a routed and
-filled database (``make final``), on 8 pinned threads in about two and a half minutes.
-It was repeated several times on the same day as the RTL grew; the figures below are
-from the last run, on a snapshot with 60,636 synthesized cells.
+The first full runs took the RTL at CONTEXTS = 48 from synthesis to a routed, filled
+database and its GDS (``make final``), on 8 pinned threads in under two minutes a run.
+The flow was run many times on the same day as the RTL grew. The figures below are
+from the last run, on the RTL of design.json with 59,026 synthesized cells and 18,614
+registers.
 
 Floorplan
 ---------
 
-* Measured area: 11,431 um2 of cells (flops counted as their scan twins) and
-  13,566 um2 of macros. At 62% that gives 526 rows of 5,260 sites, a core of
-  284.04 um by 142.02 um.
+* Measured area: 10,995 um2 of cells (flops counted as their scan twins) and
+  13,566 um2 of macros. At 62% that gives 522 rows of 5,220 sites, a core of
+  281.88 um by 140.94 um.
 * The north row (deskew columns, then the four bank pairs) ends 229.5 um from the
   west edge. The descriptor macros stand on the east edge, a third of the way up.
 * All 393 signal pins are on the south edge in the order of the specification. Supply
   pins are the M9 straps.
-* Scan: 19,404 flops were swapped for their scan twins, and 56 synchronizer flops were
-  kept plain. The chains hold 3,008 flops each in core_clk's domain (chains 0 to 5) and
-  671 each in rx0_clk's and rx1_clk's (chains 6 and 7). scan_en drives a three-level
-  tree of 938 buffers.
-* ``scripts/check_floorplan.py`` passes on the placed and on the routed DEF.
+* Scan: 18,552 flops were swapped for their scan twins, and 56 synchronizer flops were
+  kept plain. Chains 0 to 5 hold 2,868 or 2,869 flops of core_clk's domain, chains 6
+  and 7 hold 671 flops each of rx0_clk's and rx1_clk's. scan_en drives a three-level
+  tree of 901 buffers.
+* ``scripts/check_floorplan.py`` passes on the placed, clock-tree, routed and final DEF.
 
 What failed, and the fixes
 --------------------------
@@ -33,20 +34,27 @@ The first route left 8 M4 spacing markers, all at macros::
 Macros that stood back to back had been snapped to the site grid, which left 20 to
 34 nm between their obstructions, and a pin at the top edge of a stacked macro had no
 room for its wire beside the macro above. Back-to-back macros now abut exactly, and
-stacked macros stand ten M4 tracks apart. The next route was clean.
+stacked macros stand ten M4 tracks apart. Every route since has been clean.
 
 The first report after routing showed a hold miss of 23 ps at the SRAM inputs, but it
-had read no parasitics at all: the extraction only reaches the timer through
+had read no parasitics at all: extraction reaches the timer only through
 ``write_spef`` and ``read_spef``. With that in place, the repair before the last
 route works on extracted wires.
 
-Sign-off's slack check then failed in shift mode only: 158 hold ends at the fast
-corner (worst -60 ps) and the reset synchronizers' removal. In shift mode scan_clk
-drives the rx trees (about 180 ps) and the core tree (about 310 ps), so every
-rx-to-core crossing became a same-clock path with 130 ps of skew. These paths carry
-no shift data, and the shift constraints now say so, with a reason each, and hold
-the resets released as the tester does. One scan-in port path still missed by 1 ps,
-which a hold repair under the shift constraints mended.
+Sign-off's slack check then failed in shift mode alone: 158 hold ends at the fast
+corner (worst -60 ps) and the removal checks of the core reset synchronizer. In shift
+mode scan_clk drives the rx trees (about 180 ps) and the core tree (about 310 ps), so
+every rx-to-core crossing became a same-clock path with 130 ps of skew. These paths
+carry no shift data, and the shift constraints now say so, with a reason each, and
+hold the resets released as the tester does. Port paths of the shift mode still
+missed by 1 to 3 ps, since sign-off's port budgets count from a register of its own
+choice at the mean arrival of all three trees. A hold repair under the shift
+constraints, with 15 ps of margin, mended them.
+
+Sign-off's clock check failed once on clock-pin slew (61.1 ps against 60 at TT, 42
+pins): every SRAM clock pin had been hung on the nearest leaf of the core tree, which
+overloaded it. Each SRAM now gets a leaf buffer of its own, driven by that leaf's
+net, and the worst clock-pin slew fell to 26.4 ps.
 
 Results
 -------
@@ -59,62 +67,62 @@ Results
      - Setup WNS (ps)
      - Hold WNS (ps)
    * - Placement (estimated wires, ideal clocks)
-     - 66,707
-     - +26.7
+     - 64,554
+     - +26.6
      - not timed
    * - Clock trees (estimated wires)
-     - 71,370
-     - +9.2
-     - +6.0
+     - 69,112
+     - +15.6
+     - +6.4
    * - Global route (estimated wires)
-     - 73,232
-     - +9.9
-     - +5.9
-   * - Routed, extracted
-     - 75,098
-     - +15.2
-     - +9.6
+     - 71,106
+     - +18.9
+     - +7.6
+   * - Routed, extracted by the router
+     - 73,868
+     - +32.8
+     - +16.0
 
-Clock trees: core_clk 297.6 to 318.1 ps at the slow corner (20.5 ps of skew between
-sinks), rx0_clk 182 ps, rx1_clk 161 ps. The 14 SRAM clock pins hang on the core tree's
-nearest leaves, 3 to 18 um from their drivers. SLVT is 4.4% of the cells.
+Clock trees at the slow corner, as built: core_clk 304.4 to 321.5 ps (17.1 ps between
+sinks), rx0_clk 180 ps, rx1_clk 153 ps. SLVT is 8.7% of the cells, LVT 9.9%.
 
-Sign-off (``--only slack,electrical,clocks`` on ``build/flow/final.def``) passed
-slack (39 of 39 items, both modes, SS, TT and FF) and electrical. Figures that touch
-the SRAMs rest on their typical-only views and are estimates.
+Sign-off (``--only slack,electrical,clocks`` on ``build/flow/final.def``) passed all
+three on this run: setup +35.1 ps and hold +11.1 ps over both modes and the SS, TT
+and FF corners, clock-pin slew at most 30.5 ps, and mean register clock arrivals at SS
+of 294 ps for core_clk, 163 ps for rx0_clk and 142 ps for rx1_clk. Its only failing
+item was the pending row for slack, under which nothing fails any more. Figures that
+touch the SRAMs rest on their typical-only views and are estimates.
 
-Worst path at the slow corner, routed and extracted::
+Worst functional path at the slow corner, routed and extracted::
 
-  Startpoint: u_registers.counter_q[10][0]$_SDFFE_PP0P_
-  Endpoint: u_registers.counter_q[10][31]$_SDFFE_PP0P_
-       312.2  312.2   clock network delay (propagated)
-    77.4  389.6 v .../QN (SDFHx1_ASAP7_75t_L)
-    ... 20 levels of OR, AND and AO gates ...
-    31.4  935.3 ^ u_registers.counter_q[10][31]$_SDFFE_PP0P_/D
-       260.5  971.6   clock network delay (propagated)
-                              982.7   after uncertainty and CRPR
-       slack 15.2 (at the repaired setup figure, this counter and the out_ready
-       paths below are the closest)
+  Startpoint: out_ready (input port clocked by core_clk)
+  Endpoint: u_output.u_skid.read_data[14]$_SDFFE_PP0P_
+                      319.1  319.1   clock network delay (propagated)
+                             889.8   data arrival time   (11 levels)
+                      264.1  975.2   clock network delay (propagated)
+                      -21.3  953.9   clock uncertainty
+                      -31.3  922.6   library setup time
+                              32.8   slack (MET)
 
 Long RTL paths
 --------------
 
-These paths set the clock in every stage and are worth a look in the RTL:
+These paths come closest in every stage, and are worth a look in the RTL:
 
 * ``u_output.u_skid``: out_ready arrives 320 ps into the cycle and enables all 158
-  bits of the skid FIFO's read and store registers, through 11 to 13 levels. It was
-  the only failing group after the first clock tree (-6.7 ps). Registering the
-  ready, or letting it steer only the FIFO's pointers, would free it.
+  bits of the skid FIFO's read and store registers, through 9 to 13 levels. It was the
+  only failing group after the first clock tree (-6.7 ps), and its hold cells in shift
+  mode once cost 5 ps of functional setup. Registering the ready, or letting it steer
+  only the FIFO's pointers, would free it.
+* ``u_deskew0`` and ``u_deskew1``: ``head0_q`` into the merger's ``m1_head`` (18
+  levels) and into ``occupancy_q`` (21 levels).
 * ``u_registers.counter_q``: each 32-bit status counter increments in one cycle,
-  about 20 levels from the low bit to bit 31.
-* ``u_merger``: ``m1_kind`` and ``m1_pass`` to ``m2_state`` (the context update loop),
-  14 levels.
+  about 20 levels from the low bit to bit 31 (the worst path on an earlier RTL).
+* ``u_block_manager.walker_block``: 13 to 15 levels, 32 ps of slack after placement.
 * ``u_parser0`` and ``u_parser1``: the header CRC-8 (``class_header_crc_q``) from the
-  elastic buffer's ``quantum_q``, a chain of 17 XOR levels; the closest path at
-  synthesis and after the first placement.
-* ``u_block_manager.walker_block`` and the descriptor head: some 30 ps of slack after
-  placement.
+  elastic buffer's ``quantum_q``; the worst path at synthesis on an early RTL (17 XOR
+  levels).
 
-Not run or not checked: the ``clocks`` check of sign-off had not finished when this was
-written, DRC and LVS decks were not run, IR drop was not analysed, and the GDS was
+Not run or not checked: DRC and LVS decks, IR drop, the power grid check and the
+other groups of a whole sign-off run. The GDS was
 merged without SRAM layouts, which the kit does not ship.

@@ -44,6 +44,24 @@ row says otherwise. Area is the placed standard-cell area without taps and fill.
      - 0
      - 12,778
      - ``first_layout.rst``
+   * - Shift-mode exceptions and hold repair, SRAM leaf buffers; sign-off slack passes
+     - detailed route
+     - +26.1 (sign-off +22.3)
+     - 0
+     - +15.8 (sign-off +15.2)
+     - 0
+     - 0
+     - not recorded
+     - ``first_layout.rst``
+   * - Same flow on the RTL of design.json; sign-off slack and clocks pass
+     - detailed route
+     - +32.8 (sign-off +35.1)
+     - 0
+     - +16.0 (sign-off +11.1)
+     - 0
+     - 0
+     - 12,354
+     - ``first_layout.rst``
    * - Clean-clone CI flow of commit 8cd06b0 (reclaim list, merger fixes), 7 threads
      - GDS
      - +28.9
