@@ -124,5 +124,5 @@ These paths come closest in every stage, and are worth a look in the RTL:
   levels).
 
 Not run or not checked: DRC and LVS decks, IR drop, the power grid check and the
-other groups of a whole sign-off run. The GDS was
-merged without SRAM layouts, which the kit does not ship.
+other groups of a whole sign-off run. The GDS was merged without SRAM layouts, which
+the kit does not ship.
