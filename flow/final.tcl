@@ -10,6 +10,10 @@ check_placement
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
 
+# NETLIST
+# Physical-only cells (taps, fill, decap) carry no function and are left out.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLOW_OUT)/final.v
+
 # EXTRACTED TIMING
 set reports $::env(FLOW_OUT)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
