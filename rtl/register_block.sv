@@ -411,8 +411,10 @@ module register_block
       if (write_basic && request_address_q[2:0] == ADDRESS_CONTROL) begin
         channel_request_q <= request_data_q[1:0];
       end
-      if (write_control) begin
-        context_request_q[context_index] <= request_data_q[0];
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (write_control && context_index == CONTEXT_BITS'(i)) begin
+          context_request_q[i] <= request_data_q[0];
+        end
       end
 
       // Staged change: every view reports applied only a few cycles after the request moves,
@@ -547,7 +549,7 @@ module register_block
   // ASSERTIONS
   tag_write_only_disabled : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !tag_write_q || !context_request_q[tag_index_q]
+    !tag_write_q || !request_vector[tag_index_q]
   );
 
   response_waits_for_request : assert property (
