@@ -82,7 +82,7 @@ dict for {name root} $sram_clocks {
   }
   set buffer_name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]"
   set buffer [odb::dbInst_create $block $sram_leaf $buffer_name]
-  set net [odb::dbNet_create $block $buffer_name]
+  set net [odb::dbNet_create $block "clk_sram_[regsub -all {[^A-Za-z0-9]+} $name _]"]
   $net setSigType CLOCK
   # Outside the macro, on the side of its pin edge, for the legalizer to settle.
   set macro_box [[$block findInst $name] getBBox]
