@@ -17,7 +17,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco final picture check-floorplan early clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco final views picture check-floorplan check-flow early signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -89,6 +89,18 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
 	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 final: $(FLOW_OUT)/final.gds
 
+# HAND-OFF VIEWS
+# Timing views are written one corner a session; the abstract comes with the slow one.
+VIEWS_OUT := build/views
+export VIEWS_OUT
+$(eval $(call stamp,views,$(FLOW_OUT)/final.gds flow/common.tcl flow/views.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
+$(VIEWS_OUT)/$(TOP).lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS_OUT)
+	VIEW_CORNER=slow $(LAYOUT_STAGE) flow/views.tcl > $(VIEWS_OUT)/slow.log 2>&1 || { grep -E "ERROR|Error" $(VIEWS_OUT)/slow.log | tail -20; exit 1; }
+	VIEW_CORNER=fast $(LAYOUT_STAGE) flow/views.tcl > $(VIEWS_OUT)/fast.log 2>&1 || { grep -E "ERROR|Error" $(VIEWS_OUT)/fast.log | tail -20; exit 1; }
+	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS_OUT)/
+views: $(VIEWS_OUT)/$(TOP).lef
+
 # CHECKS AND PICTURE
 LEF_DIR := $(PLATFORM_DIR)/lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -104,6 +116,12 @@ $(eval $(call stamp,picture,$(FLOW_OUT)/place.def flow/picture.tcl,$(PLATFORM_DI
 doc/layout.png: $(STAMPS)/picture.sha
 	PICTURE_DEF=$(FLOW_OUT)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 
+# Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
+STAGES := floorplan power place cts route eco final
+check-flow: $(FLOW_OUT)/final.gds
+	python3 scripts/check_flow.py --log $(FLOW_OUT)/final.log --drc $(FLOW_OUT)/route_drc.rpt $(FLOW_OUT)/eco_drc.rpt \
+	  --stage-logs $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).log) --macros 14
+
 # Constraints and taps of the placed layout, as CI judges them.
 early: $(FLOW_OUT)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def
@@ -115,7 +133,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final
 	$(MAKE) check-floorplan
-	python3 scripts/check_flow.py --log $(FLOW_OUT)/final.log --drc $(FLOW_OUT)/route_drc.rpt $(FLOW_OUT)/eco_drc.rpt
+	$(MAKE) check-flow
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
 
 model:

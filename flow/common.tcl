@@ -7,9 +7,16 @@ set macro_cells {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28}
 # Two corners: slow (SS) for setup and fast (FF) for hold, as sign-off times them.
 # RVT comes first in each, so that it gives the registers and clock buffers. The SRAMs
 # have a typical view only, which serves both corners.
-define_corners slow fast
+# A timing view is written with its own corner alone (VIEW_CORNER), because with both
+# loaded the fast view takes the slow corner's clock latency.
+set corners {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [dict filter $corners key $::env(VIEW_CORNER)]
+  if {$corners eq ""} { error "no corner named $::env(VIEW_CORNER)" }
+}
+define_corners {*}[dict keys $corners]
 set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} $corners {
   foreach vt {RVT LVT SLVT} {
     foreach {group release} $releases {
       set files [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
