@@ -2,6 +2,7 @@ TOP := grayling_mcrs
 
 include tools/tools.mk
 include flow/config.mk
+include tools/equiv.mk
 
 THREADS ?= 8
 CPUS ?= 0-7
@@ -17,7 +18,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco final views picture check-floorplan check-flow early signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco final views picture check-floorplan check-flow early equiv signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -101,6 +102,12 @@ $(VIEWS_OUT)/$(TOP).lef: $(STAMPS)/views.sha
 	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS_OUT)/
 views: $(VIEWS_OUT)/$(TOP).lef
 
+# EQUIVALENCE
+# The routed netlist against the RTL, in functional mode, with the scan outputs left out.
+$(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
+equiv: $(FLOW_OUT)/final.v
+	$(EQUIVALENCE)
+
 # CHECKS AND PICTURE
 LEF_DIR := $(PLATFORM_DIR)/lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -132,6 +139,7 @@ early: $(FLOW_OUT)/place.odb
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final
+	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
