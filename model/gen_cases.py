@@ -58,6 +58,7 @@ class Case:
         self.latency = []
         self.placed = {}
         self.after_fill = []
+        self.configured = set()
 
     # FRAMES
     def frame(self, llid, length, errors=(), lane=0, terminated=True):
@@ -133,10 +134,12 @@ class Case:
         self.script.append((self.now_ps, ("status", address, status)))
         self.now_ps += ACCESS_PS
 
-    def configure(self, llids, control=3):
-        for i, llid in enumerate(llids):
-            self.write(ref.REG_CTX_TAG + i, llid)
-            self.write(ref.REG_CTX_CONTROL + i, 1)
+    def configure(self, llids, control=3, indices=None):
+        indices = range(len(llids)) if indices is None else indices
+        for index, llid in zip(indices, llids):
+            self.write(ref.REG_CTX_TAG + index, llid)
+            self.write(ref.REG_CTX_CONTROL + index, 1)
+            self.configured.add(index)
         self.write(ref.REG_CONTROL, control)
 
     def status_checks(self):
@@ -153,6 +156,8 @@ class Case:
         for number in range(len(ref.COUNTER_NAMES)):
             if number not in observed:
                 self.read(ref.REG_COUNTERS + number, note=ref.COUNTER_NAMES[number])
+        for index in sorted(self.configured):
+            self.read(ref.REG_CTX_CONTROL + index, 0, 3, note="context %d state" % index)
         self.tally()
 
     # BUILD
@@ -520,7 +525,7 @@ def workload():
     case.at(end - 900_000)
     case.final_checks()
     case.script.append((case.now_ps, ("figure",)))
-    frames = case.build(end)
+    frames = case.build(max(end, case.now_ps + 200_000))
     check_all_delivered(case)
     return case
 
@@ -861,6 +866,8 @@ def config():
     llids = [llid_of(i) for i in range(8)]
     background = llids[:5]
     x, y, z = llids[5:8]
+    indices = [0, 1, 2, 3, 4, 22, 6, 7]
+    x_index = indices[5]
     renamed = 0x6A6A
     timeline = case.timeline
 
@@ -878,11 +885,13 @@ def config():
     case.read(ref.REG_MAX_ENVELOPE, expect=(2048, 2048), note="MAX_ENVELOPE reserved bits")
     case.write(ref.REG_EPAM_PERIOD, 0xFFFF8000 | 1024)
     case.read(ref.REG_EPAM_PERIOD, expect=(1024, 1024), note="EPAM_PERIOD reserved bits")
-    case.write(ref.REG_COUNTERS + 8, 0xDEADBEEF)
-    case.read(ref.REG_COUNTERS + 8, expect=(0xDEADBEEF, 0xDEADBEEF), note="counter write")
-    case.write(ref.REG_COUNTERS + 8, 0)
+    for number, name in enumerate(ref.COUNTER_NAMES):
+        for value in (0x5555AAAA ^ number, 0xAAAA5555 ^ number):
+            case.write(ref.REG_COUNTERS + number, value)
+            case.read(ref.REG_COUNTERS + number, expect=(value, value), note=name + " written")
+        case.write(ref.REG_COUNTERS + number, 0)
     case.read(ref.REG_CTX_CONTROL + 3, expect=(4, 4), note="context idle after reset")
-    case.configure(llids, control=0xFFFFFFFC | 3)
+    case.configure(llids, control=0xFFFFFFFC | 3, indices=indices)
     case.read(ref.REG_CONTROL, expect=(3, 3), note="CONTROL reserved bits")
     case.write(ref.REG_CTX_TAG + 0, 0x1111, status=ref.STATUS_BUSY)
 
@@ -895,17 +904,17 @@ def config():
     case.envelope(1, 3, 800, x, 60)
     case.envelope(0, 4, 300, x)
     case.at(lead[2] + 1_300_000)
-    case.write(ref.REG_CTX_CONTROL + 5, 0)
+    case.write(ref.REG_CTX_CONTROL + x_index, 0)
     case.write(ref.REG_CTX_CONTROL + 6, 0, status=ref.STATUS_BUSY)
     case.write(ref.REG_CONTROL, 3, status=ref.STATUS_BUSY)
     case.read(ref.REG_STATUS, 5, 1, expect=(1, 1), note="change pending")
-    case.write(ref.REG_CTX_TAG + 5, renamed, status=ref.STATUS_BUSY)
+    case.write(ref.REG_CTX_TAG + x_index, renamed, status=ref.STATUS_BUSY)
     case.at(lead[4] + 1_800_000)
     case.read(ref.REG_STATUS, 5, 1, expect=(0, 0), note="change applied")
-    case.read(ref.REG_CTX_CONTROL + 5, expect=(4, 4), note="context 5 disabled and drained")
+    case.read(ref.REG_CTX_CONTROL + x_index, expect=(4, 4), note="context %d disabled and drained" % x_index)
     case.read(ref.REG_FREE_BLOCKS, 0, 9, expect=(240, 256), note="free blocks after the disable")
-    case.write(ref.REG_CTX_TAG + 5, renamed)
-    case.write(ref.REG_CTX_CONTROL + 5, 1)
+    case.write(ref.REG_CTX_TAG + x_index, renamed)
+    case.write(ref.REG_CTX_CONTROL + x_index, 1)
     send(case, 1, 5, 200, x, [300])
     send(case, 0, 6, 400, renamed, [300, 120])
     send(case, 1, 7, 100, renamed, [90])
@@ -982,6 +991,14 @@ def backpressure():
         case.ready(*mode)
         case.read(ref.REG_FREE_BLOCKS, 0, 9, expect=(0, 256), note="free blocks")
         case.read(ref.REG_STATUS, 0, 5, expect=(15, 15), note="locked and joined")
+
+    # one-word frames of one LLID queue up, then leave back to back while more of them are pushed,
+    # so a descriptor push and an accepted out_end of the same context meet in one cycle
+    send(case, 0, 7, 300, llids[10], [12] * 64)
+    case.at(case.position_ps(0, 7, 300))
+    case.ready("low")
+    case.at(case.position_ps(0, 7, 420))
+    case.ready("high")
     case.at(lead[8] + 200_000)
     case.cfg_ready(100)
     case.final_checks()
