@@ -3,6 +3,7 @@ TOP := grayling_mcrs
 include tools/tools.mk
 include flow/config.mk
 include tools/equiv.mk
+include tools/simulate.mk
 
 THREADS ?= 8
 CPUS ?= 0-7
@@ -18,7 +19,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco final views picture check-floorplan check-flow early equiv signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco final views picture check-floorplan check-flow early equiv scan-shift reset-x signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -107,6 +108,28 @@ views: $(VIEWS_OUT)/$(TOP).lef
 $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
 equiv: $(FLOW_OUT)/final.v
 	$(EQUIVALENCE)
+
+# SCAN SHIFT AND FOUR-STATE SIMULATIONS
+# The routed netlist: a shift through every chain, and the control outputs after reset.
+CHECKS_OUT := build/checks
+SIM_CELLS := $(CHECKS_OUT)/cells.v
+SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_64x28.sv
+
+$(SIM_CELLS): scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py cells --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+scan-shift: $(SIM_CELLS) $(FLOW_OUT)/final.v
+	python3 scripts/scan_shift.py prepare --netlist $(FLOW_OUT)/final.v --chains $(FLOW_OUT)/scan_chains.tsv \
+	  --sdc constraints/shift.sdc --cells $(SIM_CELLS) --models $(SRAM_MODELS) --out $(CHECKS_OUT)/scan_chains.svh
+	$(SIMULATE) +incdir+$(CHECKS_OUT) $(SIM_CELLS) $(SRAM_MODELS) $(FLOW_OUT)/final.v tb/scan_shift_tb.sv \
+	  --top scan_shift_tb > $(CHECKS_OUT)/scan_shift.log 2>&1 || { status=$$?; grep -v warning $(CHECKS_OUT)/scan_shift.log | tail -20; echo "simulation exit $$status (124 is the time-out)"; exit 1; }
+	python3 scripts/scan_shift.py judge --log $(CHECKS_OUT)/scan_shift.log --pass-line "SCAN SHIFT PASS"
+
+reset-x: $(SIM_CELLS) $(FLOW_OUT)/final.v
+	$(SIMULATE) $(SIM_CELLS) $(SRAM_MODELS) $(FLOW_OUT)/final.v tb/reset_x_tb.sv \
+	  --top reset_x_tb > $(CHECKS_OUT)/reset_x.log 2>&1 || { status=$$?; grep -v warning $(CHECKS_OUT)/reset_x.log | tail -20; echo "simulation exit $$status (124 is the time-out)"; exit 1; }
+	python3 scripts/scan_shift.py judge --log $(CHECKS_OUT)/reset_x.log --pass-line "RESET X PASS"
 
 # CHECKS AND PICTURE
 LEF_DIR := $(PLATFORM_DIR)/lef

@@ -40,6 +40,11 @@ set_input_delay {*}$tester_edge -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$tester_edge -max 2000 [all_outputs]
 set_output_delay {*}$tester_edge -min 0 [all_outputs]
 
+# The hold-only false paths below end on flops that nothing in shift reads. The scan
+# shift simulation of the routed netlist asserts it: every chain flop loads its scan
+# input in every shift cycle, with these ends forced to X, and no synchronizer flop
+# named here drives a scan input, scan_en or scan_out (make scan-shift).
+
 # ELASTIC BUFFER 0 IN SHIFT
 # scan_clk reaches the write side through rx0_clk's short tree and the core side through
 # the long core tree, so the crossings of the functional mode become same-clock paths
