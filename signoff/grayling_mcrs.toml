@@ -29,3 +29,34 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first placement; the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb0.wr_gray_q", "u_eb0.rd_gray_q", "u_eb1.wr_gray_q", "u_eb1.rd_gray_q"]
+reason = "elastic buffer pointers in the adjacent-bit Gray code, two flip-flop synchronizers each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb0.core_ready_q", "u_eb0.rx_running_q", "u_eb0.slipped_q", "u_eb1.core_ready_q", "u_eb1.rx_running_q", "u_eb1.slipped_q"]
+reason = "single-bit state flags of the elastic buffers, each held for many cycles of both clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb0.entry_q", "u_eb1.entry_q"]
+to = ["u_eb0.quantum_q", "u_eb1.quantum_q"]
+reason = "an entry is read only after the synchronized write pointer has moved past it, and it is not written again until the synchronized read pointer has moved past it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n"]
+to = ["u_core_rst_sync.chain", "u_rx0_rst_sync.chain", "u_rx1_rst_sync.chain"]
+modes = ["func"]
+reason = "each asynchronous reset is asserted at once and released through its own domain's synchronizer"
