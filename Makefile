@@ -19,7 +19,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco final views picture check-floorplan check-flow early equiv scan-shift reset-x signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -82,7 +82,12 @@ $(FLOW_OUT)/eco.odb: $(STAMPS)/eco.sha
 	$(call layout_stage,eco)
 eco: $(FLOW_OUT)/eco.odb
 
-$(eval $(call stamp,final,$(FLOW_OUT)/eco.odb flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
+$(eval $(call stamp,tune,$(FLOW_OUT)/eco.odb flow/common.tcl flow/tune.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
+$(FLOW_OUT)/threshold_swaps.tsv: $(STAMPS)/tune.sha
+	$(call layout_stage,tune)
+tune: $(FLOW_OUT)/threshold_swaps.tsv
+
+$(eval $(call stamp,final,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/threshold_swaps.tsv flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sha
 	$(call layout_stage,final)
 
@@ -147,7 +152,7 @@ doc/layout.png: $(STAMPS)/picture.sha
 	PICTURE_DEF=$(FLOW_OUT)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 
 # Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
-STAGES := floorplan power place cts route eco final
+STAGES := floorplan power place cts route eco tune final
 check-flow: $(FLOW_OUT)/final.gds
 	python3 scripts/check_flow.py --log $(FLOW_OUT)/final.log --drc $(FLOW_OUT)/route_drc.rpt $(FLOW_OUT)/eco_drc.rpt \
 	  --stage-logs $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).log) --macros 14
@@ -166,6 +171,20 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
+
+# SIGN-OFF
+# The level from a clean build to GDS and its views, the project's own checks, then one
+# whole run of the sign-off command, which records its figures. It runs outside CI.
+# Every step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x
+signoff:
+	$(MAKE) clean
+	$(MAKE) final views
+	@mkdir -p build/logs
+	$(MAKE) -k $(OWN_CHECKS) > build/logs/own_checks.log 2>&1; echo $$? > build/logs/own_checks.status
+	signoff run signoff/$(TOP).toml --record; echo $$? > build/logs/signoff.status
+	@echo "own checks exit $$(cat build/logs/own_checks.status), see build/logs/own_checks.log"
+	@test "$$(cat build/logs/own_checks.status)" = 0 && test "$$(cat build/logs/signoff.status)" = 0
 
 model:
 	$(MAKE) -C model model

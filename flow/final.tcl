@@ -5,6 +5,20 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# THRESHOLD SWAPS
+# From the tuning session; each keeps its cell's footprint and wires.
+set swaps [open $::env(FLOW_OUT)/threshold_swaps.tsv]
+gets $swaps
+while {[gets $swaps line] >= 0} {
+  lassign [split $line \t] name master
+  set inst [[ord::get_db_block] findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} { error "cannot swap $name to $master" }
+  if {[[$inst getMaster] getWidth] != [$cell getWidth]} { error "$master does not fit the footprint of $name" }
+  $inst swapMaster $cell
+}
+close $swaps
+
 check_placement
 
 # NET NAMES
