@@ -19,7 +19,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -172,11 +172,25 @@ ci:
 	$(MAKE) check-flow
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
 
+# PHYSICAL TARGETS
+# Gray buses, clock trees, SLVT share, utilization and outline of the routed layout,
+# each corner timed in a session of its own. The Gray-bus table in doc/ is rewritten.
+PHYSICAL_TIMING := --netlist $(FLOW_OUT)/final.v --spef $(FLOW_OUT)/final.spef --sdc constraints/func.sdc --platform $(PLATFORM_DIR)
+check-gray: $(FLOW_OUT)/final.gds
+	$(PINNED) python3 scripts/check_physical.py gray $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/gray --table doc/gray_bus_table.rst
+check-clocks: $(FLOW_OUT)/final.gds
+	$(PINNED) python3 scripts/check_physical.py clocks $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/clocks
+check-slvt: $(FLOW_OUT)/final.gds
+	python3 scripts/check_physical.py slvt --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
+check-outline: $(FLOW_OUT)/final.gds
+	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
+check-physical: check-gray check-clocks check-slvt check-outline
+
 # SIGN-OFF
 # The level from a clean build to GDS and its views, the project's own checks, then one
 # whole run of the sign-off command, which records its figures. It runs outside CI.
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x
+OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views
