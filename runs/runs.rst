@@ -3,7 +3,8 @@ Runs
 
 One row for each layout run that decided something. Times are in ps, setup at the
 slow corner and hold at the fast one, from the router's own extraction unless the
-row says otherwise. Area is the placed standard-cell area without taps and fill.
+row says otherwise. Area is the placed standard-cell area without taps and fill. ``signoff.csv`` holds
+the figures of the last whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +81,21 @@ row says otherwise. Area is the placed standard-cell area without taps and fill.
      - 0
      - not read; 58,036 cells synthesized
      - this table
+   * - Denser grid over the descriptor macros, before the threshold swaps
+     - GDS
+     - -11.1
+     - -17.7
+     - +16.0
+     - 0
+     - 0
+     - not read
+     - ``first_signoff.rst``
+   * - Same with the threshold swap stage (commit 61167e1); whole sign-off passes
+     - GDS, sign-off
+     - +2.9 (sign-off +4.3)
+     - 0
+     - +16.0 (sign-off +8.6)
+     - 0
+     - 0
+     - 12,382 routed; 73,039 logic cells
+     - ``first_signoff.rst``
