@@ -11,39 +11,70 @@ The specification, interface, review table and integration notes are in `doc/`.
 
 ## Status
 
-Not signed off. The figures below come from commit `8cd06b0` (a clean-clone `make ci`); the flow of the later merger commit gave setup +30.4 ps, hold +15.8 ps, 58,036 synthesized cells and no router DRC marker unless a row says
-otherwise; the run that gave each is named beside it.
+**Not signed off yet.** The sign-off command gave SIGNOFF PASS: one whole
+`signoff run signoff/grayling_mcrs.toml` passed in modes func and shift at the SS, TT
+and FF corners, with extracted parasitics, on the layout that `make final` builds
+from commit `61167e1` (the run of commit `5fad84d`, see `runs/first_signoff.rst`).
+The design is not signed off because one of the project's own checks fails (the
+routed utilization, below), and because `make signoff` has not yet been run as one
+piece from a clean checkout; its steps were run one by one on that layout. The level is flat, so its timing is flat
+timing. The figures below come from that layout unless a row says otherwise. Figures
+that rest on the SRAMs' typical-only views (timing through them, power and IR drop)
+are estimates. RTL freeze was declared at commit `b49fd8d`, at 48 contexts (see the
+specification, section RTL freeze).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, ten runs on the RTL | all pass | 10 of 10 pass | `signoff run --only design,bench` |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | pass, eight survivors | `signoff run --only coverage,mutants` |
+| Testbench, ten runs on the RTL | all pass | 10 of 10 pass | whole sign-off run |
+| Coverage, lines and branches | 90% | 99.2%, 98.8% | whole sign-off run |
+| Mutants killed, all and control | 85%, 70% | 28 of 30, 18 of 20 | whole sign-off run |
 | Goodput of the sustained workload | 100% | 100% | bench run `workload` |
 | Frame latency, pins to first word | 24.8 ns | 17.3 ns | bench run `workload` |
 | Deskew high-water mark at 600 ns skew, +-100 ppm | 248 | 238 | bench run `ppm_skew` |
-| Synthesized cells | about 75,000 placed | 58,057 synthesized, 73,588 routed | `make final` |
-| Setup slack, slow corner, router extraction | 0 ps | +28.9 ps | `make final` (estimate: typical-only SRAM views) |
-| Hold slack, fast corner, router extraction | 0 ps | +16.1 ps | `make final` (estimate) |
-| Router DRC markers | 0 | 0 | `make final` |
-| Sign-off slack, both modes, both corners | 0 ps | setup +35.1 ps, hold +11.1 ps | `signoff run --only slack,electrical,clocks` on the layout of the RTL before the merger rework (estimate, see runs/first_layout.rst) |
-| Utilization and outline | 62%, 2:1 | 63.7% placed, core 281.34 x 140.67 um | `make check-floorplan` |
-| Scan chains | 8 | 8 (six core of 2,868 flops, one of 671 per rx domain) | `make check-floorplan` |
+| Cells | about 75,000 placed | 58,022 synthesized, 73,039 routed logic cells | whole sign-off run, `make check-slvt` |
+| Setup slack, all modes and corners | 0 ps | +4.3 ps (estimate) | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +8.6 ps (estimate) | whole sign-off run |
+| Gray buses, delay and spread, SS and FF | 500 ps, 150 ps | 156.0 ps, 22.5 ps | `make check-gray`, table in `doc/gray_bus_table.rst` |
+| Clock skew within each domain | 60 ps | 33.7 ps (core_clk, SS) | `make check-clocks` |
+| Insertion delay | 380 ps | 336.8 ps (core_clk, SS, at an SRAM clock pin) | `make check-clocks` |
+| SLVT share of cells | 28% | 6.4% | `make check-slvt` |
+| Utilization, 2:1 | 62% | 62.0% at the floorplan, **65.7% routed**, aspect 2.000 | `make check-outline` (fails, listed) |
+| Static IR drop per rail | 3% | 1.99% VDD, 1.35% VSS (estimate) | whole sign-off run |
+| Power | none | 115.1 mW (estimate) | whole sign-off run |
+| Routing layers | M1 to M7, M8 and M9 for power | as limited | whole sign-off run (routing) |
+| Router DRC markers | 0 | 0 | `make check-flow` |
+| Equivalence of the routed netlist with the RTL | proved | proved, 1,901 points | `make equiv` |
+| Scan chains | 8, shift through every chain | 8 pass (six of 2,902 or 2,903 core flops, one of 671 per rx domain) | `make scan-shift` |
+| Control outputs after reset | never unknown | pass | `make reset-x` |
 
 Closed: the specification and interface document, the review table with both reviews,
-the protocol models (`make model`, outside CI), the full-size RTL at 48 contexts,
-the self-checking testbench with ten runs, constraints for both modes, and the flow
-from synthesis to a routed, filled GDS.
+the protocol models (`make model`, outside CI), the full-size RTL at 48 contexts and
+its freeze, the self-checking testbench with ten runs, constraints for both modes with
+a reason for each exception, the flow from synthesis to a routed, filled GDS with its
+hand-off views (`make views`), the project's own checks, and the whole sign-off run.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending`:
 
-- No whole `signoff run` has been made yet. Only the function checks (design, bench)
-  and the timing group (slack, electrical, clocks) have run.
-- Coverage (90% lines and branches) and the mutant bars pass, with eight survivors that still need better tests (`signoff/pending`).
-- eqcheck of the last netlist against the RTL is not yet in CI.
-- The Gray-bus table, the skew and insertion script, the SLVT share, the scan shift
-  simulation and the four-state simulation are not written yet.
-- The locked limit `cells = 150000` is twice the specification's planned size; see
-  `signoff/pending`.
+- The routed layout fills 65.7% of the core. The outline was sized at 62% of the
+  measured area at RTL freeze, and the clock trees, repair and hold buffers added 12%
+  of cell area (`routed_utilization`).
+- Four mutants survive. Three have no effect at any port or register under legal
+  inputs, and one shows only inside the six rx edges that the interface lets a channel
+  discard after reset (`mutant_survivors`).
+- The locked limit `cells = 150000` is twice the specification's planned size
+  (`limits_cells_ceiling`).
+
+Known weaknesses, not failures:
+
+- Setup slack is thin (+4.3 ps). The worst paths run from out_ready into the skid
+  FIFO's head, and the shift-mode hold pass can put buffers on them, which the tuning
+  stage mends by threshold swaps (`runs/first_signoff.rst`).
+- The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
+  rule (several clocks), so shift mode rests on the scan shift simulation and the
+  crossings on the sign-off command. The four-state simulation runs one reset case,
+  with idle inputs.
+- The shift-mode false paths rest on the scan shift simulation's assertion, which has
+  no delays; their hold margins rest on timing.
 
 ## Building and testing
 
@@ -51,12 +82,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock, design and bench checks of the sign-off command, builds the flow
-at full size to the routed database, checks the floorplan and scan targets, fails on
-negative slack or a router DRC marker that `signoff/pending` does not list, and runs
-the early constraint check on the placed design. Other targets: `make final` (GDS),
-`make place`, `make picture`, `make model` (the Murphi models; needs the `rumur`
-package).
+It runs the lock, design, bench, coverage and mutants checks of the sign-off command,
+builds the flow at full size to the routed database and its GDS, proves the routed
+netlist equal to the RTL, checks the floorplan and scan targets, and fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open
+supply pin, an unrouted net, a router DRC marker or negative slack that
+`signoff/pending` does not list. Last, it runs the early constraint check on the
+placed design.
+
+`make signoff` rebuilds the level from a clean build to GDS and views, runs the
+project's own checks (`check-floorplan`, `check-flow`, `equiv`, `scan-shift`,
+`reset-x`, `check-physical`) and one whole sign-off run. It runs outside CI and takes
+about 30 minutes and 36 GB. Other targets: `make final` (GDS), `make views` (LEF,
+Liberty per corner, netlist, SPEF, SDC in `build/views`), `make picture`, `make model`
+(the Murphi models; needs the `rumur` package).
 
 `build/` holds everything that is generated. Make it a link to a folder under
 `/var/cache` to keep results between sessions.
@@ -64,7 +103,7 @@ package).
 ## Tools
 
 The sign-off command `signoff` must be installed; only its verdict SIGNOFF PASS
-signs the design off. Synthesis, the router, the simulator and the equivalence
+signs the design off. The project's own checks cover only what it does not measure. Synthesis, the router, the simulator and the equivalence
 checker are described in `tools/README.rst`, with their versions and the step each
 one runs. The open tools are OpenROAD (pictures) and KLayout (GDS), with the ASAP7
 platform of OpenROAD-flow-scripts.
@@ -80,7 +119,7 @@ platform of OpenROAD-flow-scripts.
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | layout stages and their settings |
 | `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | project checks |
+| `scripts/` | project checks: flow, floorplan, physical targets, scan |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
 | `doc/` | specification and notes |
