@@ -168,19 +168,23 @@ in the netlist.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout. Their figures rest on
-typical-only SRAM models and are estimates where the SRAMs take part.
+``make views`` builds these views in ``build/views`` from a clean checkout. Their
+figures rest on typical-only SRAM models and are estimates where the SRAMs take part.
+The die is 286.20 um by 145.26 um, with the core 2.16 um inside it.
 
 ==========  ==================================================================
 View        Contents
 ==========  ==================================================================
 GDS         routed layout with the macros merged
 LEF         abstract with pins, blockages and the supply pins on M9
-Liberty     timing model of the block in functional mode
+Liberty     timing model of the block in functional mode, one file for SS and
+            one for FF, each written with its corner alone and without the
+            block's own port drivers
 netlist     routed Verilog netlist with the scan chains stitched
 SPEF        parasitics extracted from the routed layout
 SDC         functional and shift constraints, with a reason for each exception
 ==========  ==================================================================
 
-The Gray-bus table, with every Gray pointer's worst delay and bit spread at
-both corners against the limits of 500 ps and 150 ps, goes with them.
+The Gray-bus table, written by ``make check-gray``,
+with every Gray pointer's worst delay and bit spread at both corners against the
+limits of 500 ps and 150 ps, goes with them.

@@ -14,7 +14,7 @@ The specification, interface, review table and integration notes are in `doc/`.
 **Not signed off yet.** The sign-off command gave SIGNOFF PASS: one whole
 `signoff run signoff/grayling_mcrs.toml` passed in modes func and shift at the SS, TT
 and FF corners, with extracted parasitics, on the layout that `make final` builds
-from commit `61167e1` (the run of commit `5fad84d`, see `runs/first_signoff.rst`).
+from commit `61167e1` (the run of commit `5fad84d`, see the run record First whole sign-off).
 The design is not signed off because one of the project's own checks fails (the
 routed utilization, below), and because `make signoff` has not yet been run as one
 piece from a clean checkout; its steps were run one by one on that layout. The level is flat, so its timing is flat
@@ -34,7 +34,7 @@ specification, section RTL freeze).
 | Cells | about 75,000 placed | 58,022 synthesized, 73,039 routed logic cells | whole sign-off run, `make check-slvt` |
 | Setup slack, all modes and corners | 0 ps | +4.3 ps (estimate) | whole sign-off run |
 | Hold slack, all modes and corners | 0 ps | +8.6 ps (estimate) | whole sign-off run |
-| Gray buses, delay and spread, SS and FF | 500 ps, 150 ps | 156.0 ps, 22.5 ps | `make check-gray`, table in `doc/gray_bus_table.rst` |
+| Gray buses, delay and spread, SS and FF | 500 ps, 150 ps | 156.0 ps, 22.5 ps | `make check-gray`, in the Gray-bus table |
 | Clock skew within each domain | 60 ps | 33.7 ps (core_clk, SS) | `make check-clocks` |
 | Insertion delay | 380 ps | 336.8 ps (core_clk, SS, at an SRAM clock pin) | `make check-clocks` |
 | SLVT share of cells | 28% | 6.4% | `make check-slvt` |
@@ -68,7 +68,7 @@ Known weaknesses, not failures:
 
 - Setup slack is thin (+4.3 ps). The worst paths run from out_ready into the skid
   FIFO's head, and the shift-mode hold pass can put buffers on them, which the tuning
-  stage mends by threshold swaps (`runs/first_signoff.rst`).
+  stage mends by threshold swaps (run record First whole sign-off).
 - The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
   rule (several clocks), so shift mode rests on the scan shift simulation and the
   crossings on the sign-off command. The four-state simulation runs one reset case,
