@@ -108,5 +108,11 @@ make check-slvt             pass, 6.40% of logic cells
 make check-outline          fail, 65.73% of the core (listed as routed_utilization)
 ==========================  =========================================================
 
+``make signoff`` in a clean clone of commit ffb94df then ran as one piece in 21.5
+minutes on 14 pinned cores: the flow from an empty build folder, the views, the own
+checks (all passing but check-outline) and a whole run, which gave SIGNOFF PASS with
+the same figures to the last digit (``runs/signoff.csv`` unchanged). Its lock check was
+not applicable there, because the clone has no locked limits beside it.
+
 Not run: the deck's DRC on the 348 windows that the command did not draw, and any
 check with SRAM layouts, which the kit does not ship.

@@ -11,13 +11,15 @@ The specification, interface, review table and integration notes are in `doc/`.
 
 ## Status
 
-**Not signed off yet.** The sign-off command gave SIGNOFF PASS: one whole
-`signoff run signoff/grayling_mcrs.toml` passed in modes func and shift at the SS, TT
-and FF corners, with extracted parasitics, on the layout that `make final` builds
-from commit `61167e1` (the run of commit `5fad84d`, see the run record First whole sign-off).
-The design is not signed off because one of the project's own checks fails (the
-routed utilization, below), and because `make signoff` has not yet been run as one
-piece from a clean checkout; its steps were run one by one on that layout. The level is flat, so its timing is flat
+**Not signed off yet.** `make signoff`, run as one piece in a clean clone of commit
+`ffb94df`, rebuilt the level to GDS in under three minutes, ran the project's own
+checks and one whole `signoff run signoff/grayling_mcrs.toml`, which gave SIGNOFF PASS
+in modes func and shift at the SS, TT and FF corners, with extracted parasitics (the
+lock check had nothing to compare in that clone; a whole run in this checkout, on the
+same layout, passed it too). Every own check passed but the outline check, which
+fails on the routed utilization (below), so the design is not signed off. The layout
+is the one that `make final` builds from commit `61167e1` and later; see the run record
+First whole sign-off. The level is flat, so its timing is flat
 timing. The figures below come from that layout unless a row says otherwise. Figures
 that rest on the SRAMs' typical-only views (timing through them, power and IR drop)
 are estimates. RTL freeze was declared at commit `b49fd8d`, at 48 contexts (see the
