@@ -243,6 +243,37 @@ module scan_shift_tb;
                found_parity ? "inverted" : "direct");
   endtask
 
+  // SRAMS IDLE
+  // In shift mode every SRAM chip enable is held low, so no macro is read or written
+  // while the chains shift.
+  localparam int SRAMS = 14;
+  wire [SRAMS-1:0] sram_enable = {
+    dut.\u_descriptors.u_ram0.u_macro .ce_in,
+    dut.\u_descriptors.u_ram1.u_macro .ce_in,
+    dut.\u_deskew0.u_data_ram.u_macro .ce_in,
+    dut.\u_deskew0.u_tag_ram.u_macro .ce_in,
+    dut.\u_deskew1.u_data_ram.u_macro .ce_in,
+    dut.\u_deskew1.u_tag_ram.u_macro .ce_in,
+    dut.\u_store.gen_bank[0].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[1].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[2].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[3].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[4].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[5].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[6].u_bank.u_macro .ce_in,
+    dut.\u_store.gen_bank[7].u_bank.u_macro .ce_in
+  };
+  int sram_edges = 0;
+  int sram_active_edges = 0;
+
+  always @(posedge scan_clk) begin
+    sram_edges++;
+    if (sram_enable !== '0) begin
+      if (sram_active_edges == 0) fail($sformatf("SRAM chip enables %b on a shift edge", sram_enable));
+      sram_active_edges++;
+    end
+  end
+
   // MAIN
   initial begin
     int pass;
@@ -296,6 +327,9 @@ module scan_shift_tb;
       $display("pass %0d: functional D would have loaded another value %0d times on the false-path ends", pass + 1,
                end_d_differed[pass]);
     end
+    if (sram_edges == 0) fail("no shift edge was checked for SRAM chip enables");
+    if (sram_active_edges != 0) fail($sformatf("an SRAM chip enable was high on %0d of %0d shift edges", sram_active_edges, sram_edges));
+    else $display("SRAM chip enables low on all %0d shift edges", sram_edges);
     if (end_d_differed[0] == 0)
       fail("pass 1: the functional D of the false-path ends never differed from the scan input");
 
