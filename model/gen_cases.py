@@ -20,6 +20,7 @@ NOMINAL = ref.RX_PERIOD_FS
 FAST = 2_559_744
 SLOW = 2_560_256
 EPOCH_PS = 1024 * NOMINAL // 1000
+SCAN_PERIOD_PS = 10_000
 
 
 def llid_of(i):
@@ -112,6 +113,10 @@ class Case:
         self.script.append((self.now_ps, ("reset", name, length_ps)))
         self.now_ps += length_ps + ACCESS_PS
 
+    def shift(self, cycles, length_ps):
+        self.script.append((self.now_ps, ("shift", cycles, length_ps)))
+        self.now_ps += cycles * SCAN_PERIOD_PS + length_ps + ACCESS_PS
+
     def ready(self, *mode):
         self.script.append((self.now_ps, ("ready",) + mode))
 
@@ -170,7 +175,7 @@ class Case:
             run.quanta[channel] = self.timeline.quanta(channel)
         run.start_table = self.timeline.start_table()
         run.frames = self.timeline.frames()
-        run.script = self.script
+        run.script = [(time_ps, model_command(command)) for time_ps, command in self.script]
         run.end_ps = end_ps
         frames, statuses, reads, results = ref.expectations(run)
         self.frames = frames
@@ -218,6 +223,8 @@ class Case:
                                                                note.replace(" ", "_") or "-"))
             elif op == "reset":
                 self.lines.append("reset %s %d" % (command[1], command[2]))
+            elif op == "shift":
+                self.lines.append("shift %d %d" % (command[1], command[2]))
             elif op == "ready":
                 self.lines.append("ready " + " ".join(str(v) for v in command[1:]))
             elif op == "cfgready":
@@ -295,6 +302,13 @@ class Case:
             self.run.end_ps / 1e6, reasons))
         for event in self.results[1].log:
             print("    %8.3f us  %s" % (event[0] * ref.CORE_PERIOD_FS / 1e9, " ".join(str(v) for v in event[1:])))
+
+
+def model_command(command):
+    """The model has no scan mode, so a shift and the reset after it count as one long reset of every domain."""
+    if command[0] == "shift":
+        return ("reset", "all", command[1] * SCAN_PERIOD_PS + command[2])
+    return command
 
 
 # TRAFFIC
@@ -1051,9 +1065,34 @@ def resets():
     return case
 
 
+def shift():
+    case = Case("shift", epochs=8, first_sequence=0x5A00, seed=97)
+    llids = [llid_of(i) for i in range(8)]
+    case.configure(llids)
+    traffic = Traffic(case, llids, lengths=(64, 600), max_envelope=60, density=0.5, split_blocks=30)
+    traffic.run((0, 1), (2, 300), split_until=(2, 0))
+    traffic.run((4, 1), (6, 500), split_until=(6, 200))
+    traffic.trim()
+    lead = [case.epam_ps(0, epoch) for epoch in range(8)]
+
+    # frames still wait in the store when the block enters shift mode, and the reset after it drops them
+    case.at(lead[1] + 500_000)
+    case.ready("low")
+    case.at(lead[2] + 800_000)
+    case.shift(300, 62_000)
+    case.ready("high")
+    case.configure(llids)
+    rejoin_check(case, lead[4] + 1_000_000)
+
+    case.at(lead[7] + 200_000)
+    case.final_checks()
+    case.build(case.now_ps + 200_000)
+    return case
+
+
 RUNS = {"workload": workload, "ppm_skew": ppm_skew, "errors": errors, "alignment_a": alignment_a,
         "alignment_b": alignment_b, "stress": stress, "cases": cases, "config": config,
-        "backpressure": backpressure, "resets": resets}
+        "backpressure": backpressure, "resets": resets, "shift": shift}
 
 
 def main():

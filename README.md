@@ -27,7 +27,7 @@ specification, section RTL freeze).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, ten runs on the RTL | all pass | 10 of 10 pass | whole sign-off run |
+| Testbench, eleven runs on the RTL | all pass | 11 of 11 pass | `signoff run --only design,bench,coverage,mutants,gatesim` after the whole run (the whole run had ten) |
 | Coverage, lines and branches | 90% | 99.2%, 98.8% | whole sign-off run |
 | Mutants killed, all and control | 85%, 70% | 28 of 30, 18 of 20 | whole sign-off run |
 | Goodput of the sustained workload | 100% | 100% | bench run `workload` |
@@ -51,7 +51,7 @@ specification, section RTL freeze).
 
 Closed: the specification and interface document, the review table with both reviews,
 the protocol models (`make model`, outside CI), the full-size RTL at 48 contexts and
-its freeze, the self-checking testbench with ten runs, constraints for both modes with
+its freeze, the self-checking testbench with eleven runs (the last, shift, added after the whole run), constraints for both modes with
 a reason for each exception, the flow from synthesis to a routed, filled GDS with its
 hand-off views (`make views`), the project's own checks, and the whole sign-off run.
 
