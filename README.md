@@ -46,7 +46,7 @@ specification, section RTL freeze).
 | Routing layers | M1 to M7, M8 and M9 for power | as limited | whole sign-off run (routing) |
 | Router DRC markers | 0 | 0 | `make check-flow` |
 | Equivalence of the routed netlist with the RTL | proved | proved, 1,901 points | `make equiv` |
-| Scan chains | 8, shift through every chain | 8 pass (six of 2,902 or 2,903 core flops, one of 671 per rx domain) | `make scan-shift` |
+| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass (six of 2,902 or 2,903 core flops, one of 671 per rx domain), every SRAM chip enable low | `make scan-shift` |
 | Control outputs after reset | never unknown | pass | `make reset-x` |
 
 Closed: the specification and interface document, the review table with both reviews,
