@@ -16,10 +16,10 @@ STAMPS := build/stamps
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
-export CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
+export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -51,7 +51,7 @@ endef
 $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb ;
 
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
-$(eval $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_SHARE) $(CORE_MARGIN) $(MACRO_CHANNEL)))
 $(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call layout_stage,floorplan)
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -67,7 +67,7 @@ $(FLOW_OUT)/place.odb: $(STAMPS)/place.sha
 	$(call layout_stage,place)
 place: $(FLOW_OUT)/place.odb
 
-$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts.sha
 	$(call layout_stage,cts)
 cts: $(FLOW_OUT)/cts.odb
@@ -136,6 +136,14 @@ reset-x: $(SIM_CELLS) $(FLOW_OUT)/final.v
 	  --top reset_x_tb > $(CHECKS_OUT)/reset_x.log 2>&1 || { status=$$?; grep -v warning $(CHECKS_OUT)/reset_x.log | tail -20; echo "simulation exit $$status (124 is the time-out)"; exit 1; }
 	python3 scripts/scan_shift.py judge --log $(CHECKS_OUT)/reset_x.log --pass-line "RESET X PASS"
 
+# HOLD BUFFERS
+# The routed layout's hold buffers by the class of path that they pad.
+hold-buffers: $(FLOW_OUT)/final.odb
+	@mkdir -p $(CHECKS_OUT)
+	HOLD_DB=$(FLOW_OUT)/final.odb $(LAYOUT_STAGE) scripts/hold_buffers.tcl > $(CHECKS_OUT)/hold_buffers.log 2>&1 || { tail -5 $(CHECKS_OUT)/hold_buffers.log; exit 1; }
+	@grep -q "^HOLD_DONE" $(CHECKS_OUT)/hold_buffers.log || { echo "hold buffer count ended early"; exit 1; }
+	@grep -E "^(HOLD_|SCAN_HOPS)" $(CHECKS_OUT)/hold_buffers.log
+
 # CHECKS AND PICTURE
 LEF_DIR := $(PLATFORM_DIR)/lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -143,7 +151,7 @@ CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 check-floorplan: $(FLOW_OUT)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/place.def --config flow/config.mk \
-	  --chains $(FLOW_OUT)/scan_chains.tsv --lef $(CELL_LEFS)
+	  --chains $(FLOW_OUT)/scan_chains_placed.tsv --lef $(CELL_LEFS)
 
 # The layout picture is drawn by OpenROAD from the placed DEF.
 picture: doc/layout.png

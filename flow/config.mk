@@ -6,8 +6,13 @@ CONTEXTS ?=
 SYNTH_EFFORT ?= medium
 
 # FLOORPLAN
-# Core from measured cell and macro area at this utilization, 2:1, in whole rows and sites.
-CORE_UTILIZATION ?= 62
+# Core from the measured cell and macro area at this routed utilization, 2:1, in whole
+# rows and sites. Cells grow by CORE_GROWTH from the scan netlist to the routed layout,
+# and taps take TAP_SHARE of the core, both measured on the routed layout (see the
+# specification, section Die).
+CORE_UTILIZATION ?= 61.5
+CORE_GROWTH ?= 1.080
+TAP_SHARE ?= 0.0042
 CORE_MARGIN ?= 2.16
 # Pin channel between facing macros, and the rows' halo around every macro.
 MACRO_CHANNEL ?= 14

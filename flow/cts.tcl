@@ -96,6 +96,8 @@ dict for {name root} $sram_clocks {
   puts [format "sram clock: %s beside the leaf on %s, %.1f um away" $name [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
+source flow/scan_order.tcl
+
 # TIMING AFTER THE TREE
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -32,16 +32,20 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# The utilization is the routed layout's, so the netlist's cells are grown by what the
+# trees, repair and hold buffers add, and the taps' share of the core is set aside.
 # The core is a 2:1 rectangle of whole rows and sites: with 10 sites of 0.054 um for
 # each row of 0.27 um, the width is exactly twice the height.
 set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+set growth $::env(CORE_GROWTH)
+set tap_share $::env(TAP_SHARE)
+set core_area [expr {($cell_area * $growth + $macro_area) / ($utilization / 100.0 - $tap_share)}]
 set rows [expr {int(ceil(sqrt($core_area / (10 * 0.054 * 0.27))))}]
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites [expr {10 * $rows}] -core_space $margin
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d rows, core %.2f x %.2f um at %.1f%%" \
-  $cell_area $macro_area $rows [expr {10 * $rows * 0.054}] [expr {$rows * 0.27}] $utilization]
+puts [format "floorplan: cells %.1f um2, grown %.1f um2, macros %.1f um2, %d rows, core %.2f x %.2f um at %.1f%%" \
+  $cell_area [expr {$cell_area * $growth}] $macro_area $rows [expr {10 * $rows * 0.054}] [expr {$rows * 0.27}] $utilization]
 
 # Signal routing stops at M7; M8 and M9 carry the power mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7

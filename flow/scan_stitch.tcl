@@ -53,7 +53,7 @@ proc stitch {block chain flops} {
 
 set band [ord::microns_to_dbu [expr {10 * 0.27}]]
 set stitched 0
-set report [open $::env(FLOW_OUT)/scan_chains.tsv w]
+set report [open $::env(FLOW_OUT)/scan_chains_placed.tsv w]
 puts $report "chain\tclock\tposition\tinstance"
 foreach {clock chains first} {core_clk 6 0 rx0_clk 1 6 rx1_clk 1 7} {
   set points {}
