@@ -153,11 +153,11 @@ check-floorplan: $(FLOW_OUT)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/place.def --config flow/config.mk \
 	  --chains $(FLOW_OUT)/scan_chains_placed.tsv --lef $(CELL_LEFS)
 
-# The layout picture is drawn by OpenROAD from the placed DEF.
+# The layout picture is drawn by KLayout from the routed DEF.
 picture: doc/layout.png
-$(eval $(call stamp,picture,$(FLOW_OUT)/place.def flow/picture.tcl,$(PLATFORM_DIR)))
+$(eval $(call stamp,picture,$(FLOW_OUT)/final.def flow/picture.py,$(PLATFORM_DIR)))
 doc/layout.png: $(STAMPS)/picture.sha
-	PICTURE_DEF=$(FLOW_OUT)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
 
 # Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
 STAGES := floorplan power place cts route eco tune final
