@@ -99,3 +99,21 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 12,382 routed; 73,039 logic cells
      - ``first_signoff.rst``
+   * - Chains stitched again by clock leaf after the tree, freeze outline
+     - GDS
+     - +25.6
+     - 0
+     - +15.8
+     - 0 (54 edges over adjusted capacity, all with free tracks)
+     - 0
+     - 11,901 routed; 66,517 logic cells
+     - ``hold_repair.rst``
+   * - Same, core sized from the routed growth (commit 8f01e58), 61.35% routed
+     - GDS, sign-off slack
+     - +17.8 (sign-off +21.2)
+     - 0
+     - +15.8 (sign-off +9.9)
+     - 0 (28 edges over adjusted capacity, all with free tracks)
+     - 0
+     - 11,869 routed; 66,498 logic cells
+     - ``hold_repair.rst``
