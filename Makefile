@@ -184,10 +184,11 @@ ci:
 # Gray buses, clock trees, SLVT share, utilization and outline of the routed layout,
 # each corner timed in a session of its own. The Gray-bus table in doc/ is rewritten.
 PHYSICAL_TIMING := --netlist $(FLOW_OUT)/final.v --spef $(FLOW_OUT)/final.spef --sdc constraints/func.sdc --platform $(PLATFORM_DIR)
+LAYOUT_NOTE ?= layout of commit $(shell git rev-parse --short HEAD)
 check-gray: $(FLOW_OUT)/final.gds
-	$(PINNED) python3 scripts/check_physical.py gray $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/gray --table doc/gray_bus_table.rst
+	$(PINNED) python3 scripts/check_physical.py gray $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/gray --table doc/gray_bus_table.rst --layout-note "$(LAYOUT_NOTE)"
 check-clocks: $(FLOW_OUT)/final.gds
-	$(PINNED) python3 scripts/check_physical.py clocks $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/clocks
+	$(PINNED) python3 scripts/check_physical.py clocks $(PHYSICAL_TIMING) --shift-sdc constraints/shift.sdc --out $(CHECKS_OUT)/clocks
 check-slvt: $(FLOW_OUT)/final.gds
 	python3 scripts/check_physical.py slvt --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
 check-outline: $(FLOW_OUT)/final.gds

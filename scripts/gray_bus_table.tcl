@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_corner.tcl]
+require_clock_parasitics $unannotated $partial
 
 # GRAY POINTERS
 # Bus name, synchronizer instance and the clock that it captures on.
@@ -13,9 +14,16 @@ proc clock_names {pin} {
   lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 
-# PER-BIT DELAY
+proc clock_arrival {bus bit pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![finite $arrival]} { error "$bus bit $bit: no clock arrival at [get_full_name $pin]" }
+  return $arrival
+}
+
+# PER-BIT DELAY AND CLOCK ARRIVALS
 # The delay of a bit runs from its launching register's clock pin to the D pin of the
 # first synchronizer stage, so the launch clock's latency is taken off the arrival.
+# Both clock arrivals are printed beside it for the skew that the synchronizer sees.
 set bits 0
 foreach {bus sync capture} $buses {
   set stage [get_cells -quiet "$sync.stage\\\[0\\\]*"]
@@ -26,7 +34,9 @@ foreach {bus sync capture} $buses {
     if {![regexp {stage\\?\[0\\?\]\\?\[(\d+)\\?\]} $name -> bit]} { error "$bus: no bit index in $name" }
     set data [get_pins -of_objects $cell -filter "direction == input && name == D"]
     if {[llength $data] != 1} { error "$bus: $name has no D pin" }
-    if {[clock_names [get_pins -of_objects $cell -filter "name == CLK"]] ne $capture} {
+    set capture_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    if {[llength $capture_pin] != 1} { error "$bus: $name has no CLK pin" }
+    if {[clock_names $capture_pin] ne $capture} {
       error "$bus: $name is not clocked by $capture alone"
     }
 
@@ -42,8 +52,9 @@ foreach {bus sync capture} $buses {
     set launch [lindex $launch 0]
     set source [clock_names $launch]
 
-    # Path ends are freed by the next arrival query, so the clock arrival comes first.
-    set launch_edge [get_property $launch arrival_max_rise]
+    # Path ends are freed by the next arrival query, so the clock arrivals come first.
+    set launch_edge [clock_arrival $bus $bit $launch]
+    set capture_edge [clock_arrival $bus $bit $capture_pin]
     set ends [find_timing_paths -from $launch -to $data -path_delay max]
     if {[llength $ends] != 1} { error "$bus bit $bit: no path from [get_full_name $launch]" }
     set end [lindex $ends 0]
@@ -56,11 +67,12 @@ foreach {bus sync capture} $buses {
       }
     }
     set arrival [get_property [lindex $points end] arrival]
-    if {![string is double -strict $arrival] || ![string is double -strict $launch_edge]} {
-      error "$bus bit $bit: no arrival at [get_full_name $launch] or its synchronizer"
+    if {![finite $arrival]} {
+      error "$bus bit $bit: no data arrival at [get_full_name $data]"
     }
-    puts [format "GRAY_BIT %s %s %s %s %s %s %.2f %s" $bus $bit $source $capture \
-      [get_full_name $launch] [get_full_name $data] [expr {$arrival - $launch_edge}] $bounded]
+    puts [format "GRAY_BIT %s %s %s %s %s %s %.2f %.2f %.2f %s" $bus $bit $source $capture \
+      [get_full_name $launch] [get_full_name $data] [expr {$arrival - $launch_edge}] \
+      $launch_edge $capture_edge $bounded]
     incr bits
   }
 }

@@ -48,3 +48,30 @@ foreach line [split $annotation "\n"] {
     error "unexpected line in the annotation report: $line"
   }
 }
+
+# REPORT HELPERS
+# The timer gives an arrival of INF where no edge reaches a pin.
+proc finite {value} {
+  expr {[string is double -strict $value] && $value > -1e30 && $value < 1e30}
+}
+
+# A clock net without parasitics, or with a load left out, would time as ideal wire and
+# move every arrival behind it, so a report that reads clock arrivals stops on one.
+proc require_clock_parasitics {unannotated partial} {
+  foreach name [concat [dict keys $unannotated] [dict keys $partial]] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set clocked [llength [get_property $pin clocks]]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set clocked 0
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          if {[get_full_name $source] eq $name} { set clocked 1 }
+        }
+      }
+    } else {
+      error "cannot find $name of the annotation report"
+    }
+    if {$clocked} { error "clock net at $name has no parasitics" }
+  }
+}
