@@ -2,7 +2,7 @@
 # Every port sits on the south edge, west to east in the order of the neighbouring
 # PCS channels and bridge: channel 0 with its clock, channel 1 with its clock, the
 # output stream, configuration, then test. Each group is spread over the stretch of
-# the edge below its logic, and a bus runs from its highest bit in the west.
+# the edge below its logic, and a bus runs from bit 0 in the west.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_west [ord::dbu_to_microns [$die xMin]]
@@ -17,7 +17,7 @@ set groups {
   test {0.935 0.990} {scan_clk scan_mode scan_en scan_in scan_out}
 }
 
-# Each port of the design by its base name, with bus bits from the highest index down.
+# Each port of the design by its base name, with bus bits from index 0 up.
 set ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -40,7 +40,7 @@ foreach {group stretch names} $groups {
   set members {}
   foreach base $names {
     if {![dict exists $ports $base]} { error "port $base of group $group is not in the design" }
-    foreach entry [lsort -integer -decreasing -index 0 [dict get $ports $base]] {
+    foreach entry [lsort -integer -increasing -index 0 [dict get $ports $base]] {
       lappend members [lindex $entry 1]
     }
     dict unset ports $base

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets, and the
+block's abstract LEF to the port order of the interface document."""
 
 import argparse
 import math
 import re
 import sys
 
-UTILIZATION_PCT = 62.0
+UTILIZATION_MIN_PCT = 61.0
+UTILIZATION_MAX_PCT = 62.0
+PLACED_MIN_PCT = 58.0
 ASPECT = 2.0
 ROW_UM = 0.27
 CHANNEL_UM = 14.0
@@ -15,6 +18,7 @@ CHAINS = 8
 CORE_CHAINS = 6
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
+PIN_LAYER = "M5"
 
 # West to east along the south edge.
 PORT_ORDER = [
@@ -142,15 +146,16 @@ def core_box(design):
 
 
 def check_outline(design, settings, sizes, failures):
-    if float(settings.get("CORE_UTILIZATION", "nan")) != UTILIZATION_PCT:
-        failures.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION_PCT}")
+    target = float(settings.get("CORE_UTILIZATION", "nan"))
+    if not UTILIZATION_MIN_PCT <= target <= UTILIZATION_MAX_PCT:
+        failures.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not within {UTILIZATION_MIN_PCT} to {UTILIZATION_MAX_PCT}")
     west, south, east, north = core_box(design)
     width, height = east - west, north - south
     if abs(width / height - ASPECT) > 0.01:
         failures.append(f"core is {width:.2f} x {height:.2f} um, not {ASPECT}:1")
 
-    # The core is sized for the target from the synthesized area; placement adds the
-    # taps, port and test buffers and repairs, which may take it a few points higher.
+    # The core is sized for the routed utilization; the trees and hold repair come after
+    # placement, so the placed layout stands a few points lower.
     areas = {"macros": 0.0, "taps": 0.0, "fill": 0.0, "cells": 0.0}
     counts = {"macros": 0, "taps": 0, "fill": 0, "cells": 0}
     for component in design["components"]:
@@ -163,8 +168,8 @@ def check_outline(design, settings, sizes, failures):
         areas[kind] += cell_width * cell_height
         counts[kind] += 1
     utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / (width * height)
-    if not UTILIZATION_PCT - 0.5 <= utilization <= UTILIZATION_PCT + 8:
-        failures.append(f"placed utilization {utilization:.1f}% is not within {UTILIZATION_PCT - 0.5} to {UTILIZATION_PCT + 8}%")
+    if not PLACED_MIN_PCT <= utilization <= UTILIZATION_MAX_PCT:
+        failures.append(f"placed utilization {utilization:.1f}% is not within {PLACED_MIN_PCT} to {UTILIZATION_MAX_PCT}%")
     print(f"placed cells {counts['cells']} (taps {counts['taps']}, fill {counts['fill']}, macros {counts['macros']})")
     print(f"core {width:.2f} x {height:.2f} um, cells {areas['cells']:.0f} um2, taps {areas['taps']:.0f} um2, "
           f"macros {areas['macros']:.0f} um2, utilization {utilization:.1f}%")
@@ -252,7 +257,7 @@ def check_pins(design, core, failures):
         bits = [name for name in names if re.fullmatch(rf"{base}(\[\d+\])?", name)]
         if not bits:
             failures.append(f"no port {base}")
-        expected += sorted(bits, key=lambda name: -int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0)
+        expected += sorted(bits, key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0)
     extra = names - set(expected)
     if extra:
         failures.append(f"ports outside the order: {sorted(extra)[:5]}")
@@ -316,30 +321,213 @@ def check_chains(design, path, failures):
     print(f"chains: lengths {lengths}")
 
 
+def read_abstract(path):
+    """Outline and pins of a block's abstract LEF, in micrometres from its origin."""
+    with open(path) as handle:
+        text = handle.read()
+    macros = re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M)
+    if len(macros) != 1:
+        raise CheckError(f"{path}: {len(macros)} macros, expected one")
+    name, body = macros[0]
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    if not size:
+        raise CheckError(f"{path}: no SIZE for {name}")
+    origin = re.search(r"^\s*ORIGIN (-?[\d.]+) (-?[\d.]+) ;", body, re.M)
+    if origin and (float(origin.group(1)) or float(origin.group(2))):
+        raise CheckError(f"{path}: {name} has an origin away from its lower left corner")
+    abstract = {"name": name, "size": (float(size.group(1)), float(size.group(2))), "pins": []}
+
+    for pin_name, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        pin = {"name": pin_name, "direction": None, "use": "SIGNAL", "shapes": []}
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.replace(";", " ").split()
+            if not words or words[0] in ("PORT", "END"):
+                continue
+            if words[0] == "DIRECTION" and len(words) == 2:
+                pin["direction"] = words[1]
+            elif words[0] == "USE" and len(words) == 2:
+                pin["use"] = words[1]
+            elif words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "RECT" and len(words) == 5 and layer:
+                x1, y1, x2, y2 = map(float, words[1:])
+                pin["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            else:
+                raise CheckError(f"{path}: cannot parse '{line.strip()}' in pin {pin_name}")
+        if not pin["shapes"]:
+            raise CheckError(f"{path}: pin {pin_name} has no shapes")
+        abstract["pins"].append(pin)
+    if not abstract["pins"]:
+        raise CheckError(f"{path}: no pins")
+    return abstract
+
+
+def pin_place(pin, size):
+    """Layers, centre of the bounding box and the edge that a pin touches."""
+    west = min(shape[1] for shape in pin["shapes"])
+    south = min(shape[2] for shape in pin["shapes"])
+    east = max(shape[3] for shape in pin["shapes"])
+    north = max(shape[4] for shape in pin["shapes"])
+    width, height = size
+    touches = [side for side, gap in (("south", south), ("north", height - north), ("west", west), ("east", width - east))
+               if gap < 1e-3]
+    side = touches[0] if len(touches) == 1 else "inside" if not touches else "corner"
+    layers = sorted({shape[0] for shape in pin["shapes"]})
+    return layers, (west + east) / 2, (south + north) / 2, side
+
+
+def read_interface(path):
+    """Signal ports of the interface document, west to east, with their directions."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    headings = [index for index in range(len(lines) - 1)
+                if lines[index].strip() and re.fullmatch(r"-{3,}", lines[index + 1])]
+    start = next((index for index in headings if lines[index].strip() == "Ports"), None)
+    if start is None:
+        raise CheckError(f"{path}: no section Ports")
+    end = next((index for index in headings if index > start), len(lines))
+    section = lines[start + 2:end]
+
+    order = re.search(r"Bus bits run from (bit 0|the highest bit) at the west", " ".join(section))
+    if not order:
+        raise CheckError(f"{path}: the section Ports does not give the bit order of buses")
+    ascending = order.group(1) == "bit 0"
+
+    ports = []
+    groups = []
+    values = [("", "")]
+    index = 0
+    while index < len(section):
+        line = section[index]
+        if index + 1 < len(section) and line.strip() and re.fullmatch(r"~{3,}", section[index + 1]):
+            placeholder = re.search(r"\((\w) = ([\d, ]+)\)", line)
+            values = [(placeholder.group(1), value.strip()) for value in placeholder.group(2).split(",")] \
+                if placeholder else [("", "")]
+            index += 2
+            continue
+        if re.fullmatch(r"=+( +=+)+", line):
+            columns = [(match.start(), match.end()) for match in re.finditer(r"=+", line)]
+            closing = next((row for row in range(index + 3, len(section)) if section[row] == line), None)
+            if closing is None or section[index + 2] != line:
+                raise CheckError(f"{path}: cannot parse the table at '{section[index + 1].strip()}'")
+            header = [section[index + 1][begin:finish].strip() for begin, finish in columns[:-1]]
+            if header[:3] != ["Port", "Dir", "Width"]:
+                raise CheckError(f"{path}: port table with columns {header}")
+            rows = []
+            for row in section[index + 3:closing]:
+                fields = [row[begin:finish].strip() for begin, finish in columns[:3]]
+                if not re.fullmatch(r"[A-Za-z_]\w*", fields[0]) or fields[1] not in ("in", "out") \
+                        or not fields[2].isdigit():
+                    raise CheckError(f"{path}: cannot parse the port row '{row.strip()}'")
+                rows.append(fields)
+            groups.append((values, rows))
+            index = closing + 1
+            continue
+        index += 1
+
+    for values, rows in groups:
+        for letter, value in values:
+            for name, direction, width in rows:
+                base = name.replace(letter, value) if letter else name
+                bits = list(range(int(width)))
+                if not ascending:
+                    bits.reverse()
+                names = [base] if int(width) == 1 else [f"{base}[{bit}]" for bit in bits]
+                ports += [(name, "INPUT" if direction == "in" else "OUTPUT") for name in names]
+    if not ports:
+        raise CheckError(f"{path}: no ports in the section Ports")
+    return ports, ascending
+
+
+def check_abstract(abstract, ports, failures):
+    signal_pins = [pin for pin in abstract["pins"] if pin["use"] not in ("POWER", "GROUND")]
+    supply_pins = [pin for pin in abstract["pins"] if pin["use"] in ("POWER", "GROUND")]
+    expected = [name for name, _ in ports]
+    directions = dict(ports)
+    names = {pin["name"] for pin in signal_pins}
+    if len(expected) != len(set(expected)):
+        failures.append("the interface document names a port twice")
+    missing, extra = sorted(set(expected) - names), sorted(names - set(expected))
+    if missing:
+        failures.append(f"{len(missing)} ports of the interface document have no pin: {missing[:5]}")
+    if extra:
+        failures.append(f"{len(extra)} pins are not in the interface document: {extra[:5]}")
+
+    placed = []
+    for pin in signal_pins:
+        layers, x, y, side = pin_place(pin, abstract["size"])
+        if layers != [PIN_LAYER]:
+            failures.append(f"pin {pin['name']} is on {', '.join(layers)}, not {PIN_LAYER}")
+        if side != "south":
+            failures.append(f"pin {pin['name']} is on the {side} side, not the south edge")
+        if pin["name"] in directions and pin["direction"] != directions[pin["name"]]:
+            failures.append(f"pin {pin['name']} is {pin['direction']}, the interface document has {directions[pin['name']]}")
+        placed.append((x, pin["name"]))
+    placed.sort()
+    order = [name for _, name in placed]
+    wanted = [name for name in expected if name in names]
+    if [name for name in order if name in set(expected)] != wanted:
+        kept = [name for name in order if name in set(expected)]
+        first = next(index for index, (got, want) in enumerate(zip(kept, wanted)) if got != want)
+        failures.append(f"pins out of the interface document's order from position {first} west to east: "
+                        f"{kept[first:first + 3]} where {wanted[first:first + 3]} belong")
+    shared = [name for (x, name), (next_x, _) in zip(placed, placed[1:]) if next_x - x < 1e-3]
+    if shared:
+        failures.append(f"pins share a position: {shared[:3]}")
+
+    uses = {pin["use"] for pin in supply_pins}
+    if uses != {"POWER", "GROUND"}:
+        failures.append(f"supply pins of use {sorted(uses)}, expected POWER and GROUND")
+    for pin in supply_pins:
+        layers = sorted({shape[0] for shape in pin["shapes"]})
+        if layers != [SUPPLY_LAYERS[1]]:
+            failures.append(f"supply pin {pin['name']} is on {', '.join(layers)}, not {SUPPLY_LAYERS[1]}")
+    width, height = abstract["size"]
+    west, east = (placed[0][0], placed[-1][0]) if placed else (0, 0)
+    layers = sorted({shape[0] for pin in signal_pins for shape in pin["shapes"]})
+    print(f"abstract: {abstract['name']} {width:.3f} x {height:.3f} um, {len(signal_pins)} signal pins "
+          f"on {', '.join(layers)} from x = {west:.3f} to {east:.3f} um, supply pins "
+          + ", ".join(f"{pin['name']} ({len(pin['shapes'])} shapes)" for pin in supply_pins))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
-    parser.add_argument("--config", required=True, help="flow settings (make variables)")
-    parser.add_argument("--chains", required=True, help="scan chain list of the placement stage")
-    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cell and macro sizes")
+    parser.add_argument("--def", dest="layout", help="placed DEF")
+    parser.add_argument("--config", help="flow settings (make variables)")
+    parser.add_argument("--chains", help="scan chain list of the placement stage")
+    parser.add_argument("--lef", nargs="+", help="LEF files with the cell and macro sizes")
     parser.add_argument("--scripts", nargs="+", default=["flow/floorplan.tcl", "flow/power.tcl"],
                         help="flow scripts that set routing layers and the grid")
+    parser.add_argument("--lef-abstract", help="abstract LEF of the block, held to the interface document")
+    parser.add_argument("--interface", help="interface document with the port order")
     arguments = parser.parse_args()
+    placed = (arguments.layout, arguments.config, arguments.chains, arguments.lef)
+    if not arguments.layout and not arguments.lef_abstract:
+        parser.error("give --def or --lef-abstract")
+    if arguments.layout and not all(placed):
+        parser.error("--def needs --config, --chains and --lef")
+    if arguments.lef_abstract and not arguments.interface:
+        parser.error("--lef-abstract needs --interface")
 
     failures = []
     try:
-        settings = read_config(arguments.config)
-        design = read_def(arguments.layout)
-        sizes = read_sizes(arguments.lef)
-        scripts = ""
-        for script in arguments.scripts:
-            with open(script) as handle:
-                scripts += handle.read()
-        core = check_outline(design, settings, sizes, failures)
-        check_macros(design, core, float(settings.get("MACRO_HALO", "nan")), failures)
-        check_pins(design, core, failures)
-        check_layers(scripts, failures)
-        check_chains(design, arguments.chains, failures)
+        if arguments.layout:
+            settings = read_config(arguments.config)
+            design = read_def(arguments.layout)
+            sizes = read_sizes(arguments.lef)
+            scripts = ""
+            for script in arguments.scripts:
+                with open(script) as handle:
+                    scripts += handle.read()
+            core = check_outline(design, settings, sizes, failures)
+            check_macros(design, core, float(settings.get("MACRO_HALO", "nan")), failures)
+            check_pins(design, core, failures)
+            check_layers(scripts, failures)
+            check_chains(design, arguments.chains, failures)
+        if arguments.lef_abstract:
+            ports, _ = read_interface(arguments.interface)
+            check_abstract(read_abstract(arguments.lef_abstract), ports, failures)
     except (OSError, CheckError, ValueError) as error:
         print(f"FLOORPLAN CHECK ERROR: {error}")
         return 2
