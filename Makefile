@@ -6,6 +6,8 @@ include tools/equiv.mk
 include tools/simulate.mk
 
 THREADS ?= 8
+# Generated tables name the layout that they were made from.
+LAYOUT_NOTE ?= layout of commit $(shell git rev-parse --short HEAD)
 CPUS ?= 0-7
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -19,7 +21,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -98,15 +100,31 @@ final: $(FLOW_OUT)/final.gds
 
 # HAND-OFF VIEWS
 # Timing views are written one corner a session; the abstract comes with the slow one.
+# The hand-off constraints are the project's with the mean clock arrivals of each mode and
+# corner written as numbers, and the pin table of the integration notes is rewritten.
 VIEWS_OUT := build/views
 export VIEWS_OUT
-$(eval $(call stamp,views,$(FLOW_OUT)/final.gds flow/common.tcl flow/views.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
+HANDOFF_TIMING := --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
+  --netlist $(FLOW_OUT)/final.v --spef $(FLOW_OUT)/final.spef --platform $(PLATFORM_DIR) \
+  --views $(VIEWS_OUT) --work $(VIEWS_OUT)/handoff_sdc --threads 2 --jobs 4
+VIEW_SCRIPTS := flow/common.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc \
+  scripts/handoff_sdc.py scripts/handoff_timing.tcl scripts/read_corner.tcl scripts/pin_table.py
+$(eval $(call stamp,views,$(FLOW_OUT)/final.gds $(VIEW_SCRIPTS),$(LAYOUT_VERSION)))
 $(VIEWS_OUT)/$(TOP).lef: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS_OUT)
 	VIEW_CORNER=slow $(LAYOUT_STAGE) flow/views.tcl > $(VIEWS_OUT)/slow.log 2>&1 || { grep -E "ERROR|Error" $(VIEWS_OUT)/slow.log | tail -20; exit 1; }
 	VIEW_CORNER=fast $(LAYOUT_STAGE) flow/views.tcl > $(VIEWS_OUT)/fast.log 2>&1 || { grep -E "ERROR|Error" $(VIEWS_OUT)/fast.log | tail -20; exit 1; }
-	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef constraints/func.sdc constraints/shift.sdc $(VIEWS_OUT)/
+	$(PINNED) python3 scripts/handoff_sdc.py write $(HANDOFF_TIMING)
+	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef $(VIEWS_OUT)/
+	python3 scripts/pin_table.py --lef $@ --doc doc/integration.rst --layout "the routed $(LAYOUT_NOTE)"
 views: $(VIEWS_OUT)/$(TOP).lef
+
+# The hand-off constraints timed against the project's in fresh sessions, the LEF's pins
+# against the interface document, and the integration notes' pin table against the LEF.
+check-views: $(VIEWS_OUT)/$(TOP).lef
+	$(PINNED) python3 scripts/handoff_sdc.py check $(HANDOFF_TIMING)
+	python3 scripts/check_floorplan.py --lef-abstract $(VIEWS_OUT)/$(TOP).lef --interface doc/interface.rst
+	python3 scripts/pin_table.py --lef $(VIEWS_OUT)/$(TOP).lef --doc doc/integration.rst --check
 
 # EQUIVALENCE
 # The routed netlist against the RTL, in functional mode, with the scan outputs left out.
@@ -184,7 +202,6 @@ ci:
 # Gray buses, clock trees, SLVT share, utilization and outline of the routed layout,
 # each corner timed in a session of its own. The Gray-bus table in doc/ is rewritten.
 PHYSICAL_TIMING := --netlist $(FLOW_OUT)/final.v --spef $(FLOW_OUT)/final.spef --sdc constraints/func.sdc --platform $(PLATFORM_DIR)
-LAYOUT_NOTE ?= layout of commit $(shell git rev-parse --short HEAD)
 check-gray: $(FLOW_OUT)/final.gds
 	$(PINNED) python3 scripts/check_physical.py gray $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/gray --table doc/gray_bus_table.rst --layout-note "$(LAYOUT_NOTE)"
 check-clocks: $(FLOW_OUT)/final.gds
@@ -199,7 +216,7 @@ check-physical: check-gray check-clocks check-slvt check-outline
 # The level from a clean build to GDS and its views, the project's own checks, then one
 # whole run of the sign-off command, which records its figures. It runs outside CI.
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical
+OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views

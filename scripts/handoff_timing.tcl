@@ -1,0 +1,46 @@
+# SESSION
+# The clock trees are taken as built before the constraints are read, so that port
+# budgets that count from the mean clock arrival follow the routed trees.
+set ::clock_tree_built 1
+puts "HANDOFF_READ_BEGIN"
+source [file join [file dirname [info script]] read_corner.tcl]
+puts "HANDOFF_READ_END"
+
+# The arrivals come from the clock paths, so every clock net must have parasitics.
+require_clock_parasitics $unannotated $partial
+
+# MEAN ARRIVALS
+# Each variable that the constraints set from the mean clock arrival holds a clock and
+# a reference pin, whose late and early rising arrivals stand in for it.
+foreach name $::env(EDGE_VARIABLES) {
+  if {![info exists ::$name]} { error "the constraints set no variable $name" }
+  set edge [set ::$name]
+  if {[llength $edge] != 4 || [lindex $edge 0] ne "-clock" || [lindex $edge 2] ne "-reference_pin"} {
+    error "$name is '$edge', not a clock with a reference pin"
+  }
+  set pin [lindex $edge 3]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "no clock arrival at [get_full_name $pin] for $name"
+  }
+  puts [format "HANDOFF_EDGE %s %s %.3f %.3f %s" $name [lindex $edge 1] $late $early [get_full_name $pin]]
+}
+
+# ENDPOINTS
+# The list is read only after a full search. Before it the case analysis constants are
+# not yet propagated, and the timer lists constant pins (scan enables in shift) as
+# endpoints and leaves out inputs of gates that the constants block.
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Worst setup and hold slack of every endpoint, INF where nothing constrains it.
+set endpoints [open $::env(ENDPOINTS) w]
+set count 0
+foreach pin [sta::endpoints] {
+  puts $endpoints [join [list [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]] \t]
+  incr count
+}
+close $endpoints
+puts "HANDOFF_ENDPOINTS $count"
+puts "HANDOFF_DONE $corner"
