@@ -136,7 +136,7 @@ equiv: $(FLOW_OUT)/final.v
 # The routed netlist: a shift through every chain, and the control outputs after reset.
 CHECKS_OUT := build/checks
 SIM_CELLS := $(CHECKS_OUT)/cells.v
-SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_64x28.sv
+SRAM_MODELS := tb/models/sram_activity_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_64x28.sv
 
 $(SIM_CELLS): scripts/scan_shift.py
 	@mkdir -p $(@D)

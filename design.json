@@ -72,6 +72,7 @@
   "bench": {
     "top": "grayling_mcrs_tb",
     "files": [
+      "tb/models/sram_activity_pkg.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_256x34.sv",

@@ -16,19 +16,19 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/sram_activity_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/sram_activity_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.sv"]
+model = ["tb/models/sram_activity_pkg.sv", "tb/models/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
+model = ["tb/models/sram_activity_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 
 # SCAN
 [[inserted]]
