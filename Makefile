@@ -21,7 +21,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -153,6 +153,18 @@ reset-x: $(SIM_CELLS) $(FLOW_OUT)/final.v
 	$(SIMULATE) $(SIM_CELLS) $(SRAM_MODELS) $(FLOW_OUT)/final.v tb/reset_x_tb.sv \
 	  --top reset_x_tb > $(CHECKS_OUT)/reset_x.log 2>&1 || { status=$$?; grep -v warning $(CHECKS_OUT)/reset_x.log | tail -20; echo "simulation exit $$status (124 is the time-out)"; exit 1; }
 	python3 scripts/scan_shift.py judge --log $(CHECKS_OUT)/reset_x.log --pass-line "RESET X PASS"
+
+# PORT TIMING
+# Worst setup and hold slack of each port group against its budget, with the hand-off
+# constraints of each corner, for the integration notes.
+port-timing: $(VIEWS_OUT)/$(TOP).lef
+	@mkdir -p $(CHECKS_OUT)
+	for corner in slow fast; do \
+	  CORNER=$$corner NETLIST=$(FLOW_OUT)/final.v SPEF=$(FLOW_OUT)/final.spef SDC=$(VIEWS_OUT)/$(TOP)_func_$$corner.sdc \
+	    $(PINNED) sta -no_init -exit -threads 2 scripts/port_timing.tcl > $(CHECKS_OUT)/port_timing_$$corner.log 2>&1 || exit 1; \
+	  grep -q "^PORT_DONE $$corner" $(CHECKS_OUT)/port_timing_$$corner.log || { echo "port timing at $$corner ended early"; exit 1; }; \
+	  grep "^PORT_SLACK" $(CHECKS_OUT)/port_timing_$$corner.log; \
+	done
 
 # HOLD BUFFERS
 # The routed layout's hold buffers by the class of path that they pad.
