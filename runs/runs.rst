@@ -117,3 +117,12 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 11,869 routed; 66,498 logic cells
      - ``hold_repair.rst``
+   * - Bus bits from bit 0 in the west (commit 23b173d); make signoff from a clean clone of 99903a5
+     - GDS, whole sign-off
+     - +25.5 (sign-off +31.2)
+     - 0
+     - +15.7 (sign-off +11.8)
+     - 0 (20 edges over adjusted capacity, all with free tracks)
+     - 0
+     - 11,944 routed; 67,080 logic cells
+     - ``release_signoff.rst``
