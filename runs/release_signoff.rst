@@ -28,6 +28,17 @@ locked limits' source; ``signoff lock`` in the working checkout passed. Every ow
 check passed: check-floorplan, check-flow, equiv, scan-shift, reset-x,
 check-gray, check-clocks, check-slvt, check-outline and check-views.
 
+Release run
+-----------
+
+In the same clone and on the same build, ``signoff run signoff/grayling_mcrs.toml
+--release --out build/signoff/release`` took 34 minutes and gave the same figures::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS grayling_mcrs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+No listed item kept the release open. Commit 99903a5 is release 1.0.
+
 Figures
 -------
 
