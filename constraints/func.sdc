@@ -158,3 +158,14 @@ set_false_path -hold -from [get_cells u_eb1.slipped_q*] -to [get_cells u_eb1.u_s
 set_max_delay 500 -ignore_clock_latency -from [get_cells u_eb1.core_ready_q*] -to [get_cells u_eb1.u_core_state_sync.stage*]
 # A synchronized level has no hold relation to its source clock.
 set_false_path -hold -from [get_cells u_eb1.core_ready_q*] -to [get_cells u_eb1.u_core_state_sync.stage*]
+
+# UNTIMED ENDPOINTS
+# The descriptor RAMs are 28 bits wide and a descriptor takes 26, so their top two read
+# bits drive nothing. The spare flops' outputs are free until an ECO uses them. The
+# hand-off check fails on any other unconstrained endpoint, but for inputs whose arcs
+# the mode's constants disable (the root muxes' scan inputs here).
+set untimed_endpoints {
+  u_descriptors.u_ram0.u_macro/rd_out[26] u_descriptors.u_ram0.u_macro/rd_out[27]
+  u_descriptors.u_ram1.u_macro/rd_out[26] u_descriptors.u_ram1.u_macro/rd_out[27]
+  spare_*_flop0/QN
+}

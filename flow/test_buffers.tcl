@@ -1,9 +1,7 @@
 # TEST CONTROL BUFFERS
-# scan_en and scan_mode are held constant in both modes, so timing repair leaves
-# their nets alone. scan_en reaches every scan flop and gets a tree of buffers built
-# by place: loads are grouped in square bins, at most 24 to a buffer at their centre,
-# and the bins widen level by level until the port drives 24 loads or fewer.
-# scan_mode gets a single level.
+# Loads are grouped in square bins, at most 24 to a buffer at their centre, and the
+# bins widen level by level until the net drives 24 loads or fewer. scan_mode gets a
+# single level.
 set block [ord::get_db_block]
 set test_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 
@@ -55,15 +53,50 @@ proc buffer_level {net loads fanout bin prefix} {
   return $inputs
 }
 
-foreach {port fanout bin} {scan_en 24 15 scan_mode 24 1000} {
-  set net [[$block findBTerm $port] getNet]
-  set loads [loads_of $net]
+proc buffer_tree {net loads fanout bin prefix} {
   set level 0
   while {1} {
-    set loads [buffer_level $net $loads $fanout [ord::microns_to_dbu $bin] "${port}_tree_${level}"]
-    puts "$port tree level $level: [llength $loads] buffers"
+    set loads [buffer_level $net $loads $fanout [ord::microns_to_dbu $bin] "${prefix}_${level}"]
+    puts "$prefix level $level: [llength $loads] buffers"
     if {[llength $loads] <= $fanout} break
     set bin [expr {$bin * 3}]
     incr level
   }
+  return $loads
 }
+
+# SCAN ENABLE
+# The clock gates' SE pins get a tree of their own, and the scan flops' tree hangs
+# below one root buffer. Shift mode holds that buffer's input at 1 and leaves the
+# port free, because a clock gate whose SE is held constant passes no rising edge in
+# the timer. The gates' SE pins then stay timed from scan_en.
+set net [[$block findBTerm scan_en] getNet]
+set gate_loads {}
+set flop_loads {}
+foreach load [loads_of $net] {
+  if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+    lappend gate_loads $load
+  } else {
+    lappend flop_loads $load
+  }
+}
+buffer_tree $net $gate_loads 24 15 scan_en_gates_tree
+set root [odb::dbInst_create $block $test_buffer scan_en_flop_root]
+set root_net [odb::dbNet_create $block scan_en_flop_root]
+[$root findITerm Y] connect $root_net
+set top [buffer_tree $root_net $flop_loads 24 15 scan_en_tree]
+set x 0
+set y 0
+foreach iterm $top {
+  set box [[$iterm getInst] getBBox]
+  incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+$root setLocation [expr {$x / [llength $top]}] [expr {$y / [llength $top]}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $net
+puts "scan_en: [llength $gate_loads] clock gates, [llength $flop_loads] flops below scan_en_flop_root"
+
+# SCAN MODE
+set net [[$block findBTerm scan_mode] getNet]
+buffer_tree $net [loads_of $net] 24 1000 scan_mode_tree

@@ -10,7 +10,7 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CheckError, core_box, read_def, read_sizes  # noqa: E402
+from check_floorplan import SPARE, CheckError, core_box, read_def, read_sizes  # noqa: E402
 
 CORNERS = ("slow", "fast")
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
@@ -25,6 +25,7 @@ MODE_CLOCKS = {"func": ("core_clk", "rx0_clk", "rx1_clk"), "shift": ("scan_clk",
 MACRO_CLOCK = "core_clk"
 MACRO_COUNT = 14
 SITE_UM = 0.054
+SPARE_GROUP_CELLS = 11
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
 GRAY_LINE = re.compile(r"GRAY_BIT (\w+) (\d+) (\w+) (\w+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (max_delay|none)")
@@ -266,9 +267,7 @@ def tree_figures(sinks):
 
 
 def clock_limits(arguments, clock):
-    if clock in MODE_CLOCKS["func"]:
-        return arguments.max_insertion_ps, arguments.max_skew_ps
-    return None
+    return arguments.max_insertion_ps, arguments.max_skew_ps
 
 
 def check_clocks(arguments):
@@ -325,17 +324,14 @@ def check_clocks(arguments):
                 row = tree_figures(found)
                 figures[(clock, corner)] = row
                 limits = clock_limits(arguments, clock)
-                if limits:
-                    label = f"{limits[0]:g} / {limits[1]:g}"
-                    verdict = "pass" if row["insertion"] <= limits[0] and row["skew"] <= limits[1] else "fail"
-                    if row["insertion"] > limits[0]:
-                        failures.append(f"{clock} at {CORNER_NAMES[corner]}: insertion {row['insertion']:.1f} ps "
-                                        f"at {row['latest_pin']}, limit {limits[0]:g}")
-                    if row["skew"] > limits[1]:
-                        failures.append(f"{clock} at {CORNER_NAMES[corner]}: skew {row['skew']:.1f} ps, "
-                                        f"limit {limits[1]:g}")
-                else:
-                    label, verdict = "none", "reported"
+                label = f"{limits[0]:g} / {limits[1]:g}"
+                verdict = "pass" if row["insertion"] <= limits[0] and row["skew"] <= limits[1] else "fail"
+                if row["insertion"] > limits[0]:
+                    failures.append(f"{clock} at {CORNER_NAMES[corner]}: insertion {row['insertion']:.1f} ps "
+                                    f"at {row['latest_pin']}, limit {limits[0]:g}")
+                if row["skew"] > limits[1]:
+                    failures.append(f"{clock} at {CORNER_NAMES[corner]}: skew {row['skew']:.1f} ps, "
+                                    f"limit {limits[1]:g}")
                 print(f"{clock:<10} {mode:<6} {CORNER_NAMES[corner]:<6} {row['sinks']:>6} {row['macros']:>6} "
                       f"{row['insertion']:>14.1f} {row['earliest']:>13.1f} {row['skew']:>9.1f}  {label:<12} {verdict}")
                 details.append(f"{clock} {mode} {CORNER_NAMES[corner]}: latest {row['latest_pin']}, "
@@ -367,7 +363,7 @@ def check_clocks(arguments):
     # scan_clk enters each functional tree at its root mux, so its sinks are split by the
     # functional domain that the same corner gave them.
     print()
-    print("scan_clk in shift mode, by the functional tree that it reaches (no limit in the specification):")
+    print("scan_clk in shift mode, by the functional tree that it reaches:")
     for corner in CORNERS:
         scan = sinks[("shift", corner)].get("scan_clk", [])
         tree_of = {sink[3]: clock for clock, found in sinks[("func", corner)].items() for sink in found}
@@ -393,7 +389,7 @@ def check_clocks(arguments):
             insertion = max(timed, key=lambda item: item[1]["insertion"])
             skew = max(timed, key=lambda item: item[1]["skew"])
             limits = clock_limits(arguments, clock)
-            label = f"{limits[0]:g} insertion, {limits[1]:g} skew" if limits else "none in the specification"
+            label = f"{limits[0]:g} insertion, {limits[1]:g} skew"
             print(f"| {clock} | {mode} | {insertion[1]['insertion']:.1f} | {CORNER_NAMES[insertion[0]]} | "
                   f"{skew[1]['skew']:.1f} | {CORNER_NAMES[skew[0]]} | {label} |")
     return failures
@@ -452,7 +448,10 @@ def check_outline(arguments):
     design = read_layout(arguments.layout)
     west, south, east, north = core_box(design)
     width, height = east - west, north - south
-    areas = {"logic": 0.0, "tap": 0.0, "macro": 0.0}
+    # Spares are counted apart from the logic cells, and in the utilization like any cell.
+    areas = {"logic": 0.0, "spare": 0.0, "tap": 0.0, "macro": 0.0}
+    counts = {"logic": 0, "spare": 0}
+    spare_groups = set()
     for component in design["components"]:
         master = component["master"]
         kind, _ = cell_kind(master, sizes)
@@ -462,22 +461,35 @@ def check_outline(arguments):
             if not master.startswith("TAPCELL"):
                 continue
             kind = "tap"
+        spare = SPARE.match(component["name"])
+        if spare:
+            if kind != "logic":
+                raise CheckError(f"spare {component['name']} is a {master}")
+            kind = "spare"
+            spare_groups.add(spare.group(0))
+        if kind in counts:
+            counts[kind] += 1
         areas[kind] += sizes[master][0] * sizes[master][1]
     if not areas["macro"] or not areas["logic"]:
         raise CheckError(f"{arguments.layout}: no macros or no standard cells")
 
     utilization = 100.0 * sum(areas.values()) / (width * height)
-    without_taps = 100.0 * (areas["logic"] + areas["macro"]) / (width * height)
+    without_taps = 100.0 * (areas["logic"] + areas["spare"] + areas["macro"]) / (width * height)
     die_west, die_south, die_east, die_north = design["die"]
     die_area = (die_east - die_west) * (die_north - die_south)
     die_limit = die_goal(arguments.limits)
     floor, ceiling = arguments.utilization_min, arguments.utilization_max
     print(f"core {width:.2f} x {height:.2f} um, {width * height:.0f} um2, aspect {width / height:.4f}")
     print(f"die {die_east - die_west:.2f} x {die_north - die_south:.2f} um, {die_area:.0f} um2, limit {die_limit:g} um2")
-    print(f"cells {areas['logic']:.0f} um2, taps {areas['tap']:.0f} um2, macros {areas['macro']:.0f} um2")
+    print(f"logic cells {counts['logic']}, {areas['logic']:.0f} um2")
+    print(f"spare cells {counts['spare']} in {len(spare_groups)} groups, {areas['spare']:.0f} um2")
+    print(f"taps {areas['tap']:.0f} um2, macros {areas['macro']:.0f} um2")
     print(f"utilization_pct={utilization:.2f} (without taps {without_taps:.2f}), allowed {floor:g} to {ceiling:g}")
 
     failures = []
+    if len(spare_groups) != arguments.spare_groups or counts["spare"] != arguments.spare_groups * SPARE_GROUP_CELLS:
+        failures.append(f"{counts['spare']} spare cells in {len(spare_groups)} groups, the flow places "
+                        f"{arguments.spare_groups} groups of {SPARE_GROUP_CELLS}")
     if not floor <= utilization <= ceiling:
         failures.append(f"utilization {utilization:.2f}% is outside {floor:g} to {ceiling:g}%")
     # Rows hold 10 sites of width for each row of height, so 2:1 holds to one site.
@@ -540,6 +552,7 @@ def main():
     outline.add_argument("--utilization-max", type=float, default=62.0)
     outline.add_argument("--aspect", type=float, default=2.0, help="core width over height")
     outline.add_argument("--limits", default="signoff/grayling_mcrs.limits.toml", help="limits with the die area goal")
+    outline.add_argument("--spare-groups", type=int, required=True, help="spare groups that the flow places")
 
     arguments = parser.parse_args()
     check = {"gray": check_gray, "clocks": check_clocks, "slvt": check_slvt, "outline": check_outline}[arguments.check]

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] read_corner.tcl]
 # scan_en holds every clock gate's SE at 1 in shift mode, and the timer then passes no
 # rising edge through the gate, so this session frees scan_en to time the gated sinks.
 # The gate's clock arc is the same either way, and scan_mode still selects scan_clk.
-if {$::env(MODE) eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
 require_clock_parasitics $unannotated $partial
 
 # CLOCK SINKS

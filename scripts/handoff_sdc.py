@@ -3,6 +3,7 @@
 resolved to numbers, and check that a fresh timing session times them as the project's."""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -23,6 +24,8 @@ EDGE_SET = re.compile(r"set (\w+) \[at_mean_arrival (\w+)\]")
 EDGE_USE = re.compile(r"(set_input_delay|set_output_delay) \{\*\}\$(\w+) (-max|-min) (-?[\d.]+) (.+)")
 EDGE_LINE = re.compile(r"HANDOFF_EDGE (\w+) (\w+) (-?[\d.]+) (-?[\d.]+) (\S+)")
 ENDPOINTS_LINE = re.compile(r"HANDOFF_ENDPOINTS (\d+)")
+UNTIMED_LINE = re.compile(r"HANDOFF_UNTIMED (\S+)")
+HELD_LINE = re.compile(r"HANDOFF_HELD (\S+)")
 LIBRARY_WARNING = re.compile(r"Warning \d+: \S+\.lib(\.gz)? line \d+, ")
 LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "{*}$", HELPER)
 
@@ -151,7 +154,9 @@ def run_session(arguments, label, sdc, corner, variables, stem):
     endpoints = read_endpoints(endpoints_path)
     if len(counts) != 1 or counts[0] != len(endpoints):
         raise CheckError(f"{label}: {len(endpoints)} endpoints in {endpoints_path}, the timer reported {counts}")
-    return {"edges": edges, "endpoints": endpoints, "read_warnings": read_warnings,
+    untimed = [match.group(1) for match in map(UNTIMED_LINE.fullmatch, lines) if match]
+    held = [match.group(1) for match in map(HELD_LINE.fullmatch, lines) if match]
+    return {"edges": edges, "endpoints": endpoints, "untimed": untimed, "held": held, "read_warnings": read_warnings,
             "library_warnings": library_warnings, "timing_warnings": timing_warnings, "log": log}
 
 
@@ -253,6 +258,27 @@ def compare(label, reference, handoff, failures):
           f"{len(differing)} endpoint slacks differ")
 
 
+def untimed_endpoints(label, result, failures):
+    """Every endpoint is timed, but for inputs whose arcs the mode's constants disable and
+    those that the constraints name, by name or pattern, with a reason."""
+    free, _, _ = summary(result["endpoints"])
+    patterns = result["untimed"]
+    named = {name for name in free if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+    held = set(result["held"]) - named
+    if not held <= set(free):
+        failures.append(f"{label}: endpoints marked as blocked by constants are timed: {sorted(held - set(free))[:3]}")
+    unnamed = sorted(set(free) - named - held)
+    if unnamed:
+        failures.append(f"{label}: {len(unnamed)} unconstrained endpoints that the constraints do not name, "
+                        f"first {unnamed[:3]}")
+    stale = [pattern for pattern in patterns if not any(fnmatch.fnmatchcase(name, pattern) for name in free)]
+    if stale:
+        failures.append(f"{label}: {len(stale)} names or patterns of untimed endpoints match no unconstrained "
+                        f"endpoint, first {stale[:3]}")
+    print(f"{label}: {len(free)} unconstrained endpoints, {len(named)} named in the constraints, "
+          f"{len(held)} inputs whose arcs the mode's constants disable")
+
+
 def check(arguments):
     modes = read_modes(arguments.mode)
     inputs = layout_inputs(arguments)
@@ -289,6 +315,7 @@ def check(arguments):
             failures.append(f"{label}: timing warnings differ from the project's: "
                             f"{sorted(set(result['timing_warnings']) ^ set(reference['timing_warnings']))[:3]}")
         compare(label, reference["endpoints"], result["endpoints"], failures)
+        untimed_endpoints(label, result, failures)
     for failure in failures:
         print(f"FAIL: {failure}")
     print("HANDOFF SDC CHECK", "FAIL" if failures else "PASS")

@@ -35,12 +35,41 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Worst setup and hold slack of every endpoint, INF where nothing constrains it.
+# An input whose every arc through its cell the mode's constants disable ends no path,
+# and the timer lists it only because the constants block it; it is marked as such.
+proc blocked_by_constants {pin} {
+  set report [with_output_to_variable { report_edges -from $pin }]
+  set arcs 0
+  set disabled 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\S+ -> \S+ } $line]} {
+      incr arcs
+    } elseif {[string trim $line] eq "Disabled by constant"} {
+      incr disabled
+    }
+  }
+  expr {$arcs > 0 && $disabled == $arcs}
+}
+
 set endpoints [open $::env(ENDPOINTS) w]
 set count 0
+set held {}
 foreach pin [sta::endpoints] {
-  puts $endpoints [join [list [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]] \t]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts $endpoints [join [list [get_full_name $pin] $setup $hold] \t]
   incr count
+  if {$setup eq "INF" && $hold eq "INF" && [get_property $pin direction] eq "input" && ![get_property $pin is_port]
+      && [blocked_by_constants $pin]} {
+    lappend held [get_full_name $pin]
+  }
 }
 close $endpoints
 puts "HANDOFF_ENDPOINTS $count"
+foreach name $held { puts "HANDOFF_HELD $name" }
+
+# Endpoints that the constraints name as untimed, each with its reason there.
+if {[info exists ::untimed_endpoints]} {
+  foreach name $::untimed_endpoints { puts "HANDOFF_UNTIMED $name" }
+}
 puts "HANDOFF_DONE $corner"

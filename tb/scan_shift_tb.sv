@@ -330,7 +330,10 @@ module scan_shift_tb;
     if (sram_edges == 0) fail("no shift edge was checked for SRAM chip enables");
     if (sram_active_edges != 0) fail($sformatf("an SRAM chip enable was high on %0d of %0d shift edges", sram_active_edges, sram_edges));
     else $display("SRAM chip enables low on all %0d shift edges", sram_edges);
-    if (end_d_differed[0] == 0)
+    if (FALSE_PATH_CHAIN_ENDS == 0)
+      $display("no false-path end is on a chain, so pass 2 forces only the %0d ends off the chains",
+               FALSE_PATH_PLAIN_ENDS);
+    else if (end_d_differed[0] == 0)
       fail("pass 1: the functional D of the false-path ends never differed from the scan input");
 
     if (failures == 0) $display("SCAN SHIFT PASS");
