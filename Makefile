@@ -18,7 +18,7 @@ STAMPS := build/stamps
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
-export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
+export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
 .PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing signoff clean FORCE
@@ -63,13 +63,13 @@ $(FLOW_OUT)/power.odb: $(STAMPS)/power.sha
 	$(call layout_stage,power)
 power: $(FLOW_OUT)/power.odb
 
-PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/test_buffers.tcl constraints/func.sdc
-$(eval $(call stamp,place,$(FLOW_OUT)/power.odb $(PLACE_SCRIPTS),$(LAYOUT_VERSION) $(PLACE_DENSITY) $(SETUP_MARGIN)))
+PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/test_buffers.tcl flow/spares.tcl constraints/func.sdc
+$(eval $(call stamp,place,$(FLOW_OUT)/power.odb $(PLACE_SCRIPTS),$(LAYOUT_VERSION) $(PLACE_DENSITY) $(MACRO_HALO) $(SPARE_GROUPS) $(SETUP_MARGIN)))
 $(FLOW_OUT)/place.odb: $(STAMPS)/place.sha
 	$(call layout_stage,place)
 place: $(FLOW_OUT)/place.odb
 
-$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_clock.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts.sha
 	$(call layout_stage,cts)
 cts: $(FLOW_OUT)/cts.odb
@@ -89,7 +89,7 @@ $(FLOW_OUT)/threshold_swaps.tsv: $(STAMPS)/tune.sha
 	$(call layout_stage,tune)
 tune: $(FLOW_OUT)/threshold_swaps.tsv
 
-$(eval $(call stamp,final,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/threshold_swaps.tsv flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION)))
+$(eval $(call stamp,final,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/threshold_swaps.tsv flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(SPARE_GROUPS)))
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sha
 	$(call layout_stage,final)
 
@@ -120,11 +120,16 @@ $(VIEWS_OUT)/$(TOP).lef: $(STAMPS)/views.sha
 views: $(VIEWS_OUT)/$(TOP).lef
 
 # The hand-off constraints timed against the project's in fresh sessions, the LEF's pins
-# against the interface document, and the integration notes' pin table against the LEF.
+# against the interface document, the integration notes' pin table against the LEF, and
+# a small top that places the abstract and routes each signal pin to the top's south edge.
 check-views: $(VIEWS_OUT)/$(TOP).lef
 	$(PINNED) python3 scripts/handoff_sdc.py check $(HANDOFF_TIMING)
 	python3 scripts/check_floorplan.py --lef-abstract $(VIEWS_OUT)/$(TOP).lef --interface doc/interface.rst
 	python3 scripts/pin_table.py --lef $(VIEWS_OUT)/$(TOP).lef --doc doc/integration.rst --check
+	@mkdir -p $(CHECKS_OUT)/chip_trial
+	TRIAL_LEF=$(VIEWS_OUT)/$(TOP).lef TRIAL_OUT=$(CHECKS_OUT)/chip_trial $(LAYOUT_STAGE) scripts/chip_trial.tcl > $(CHECKS_OUT)/chip_trial/trial.log 2>&1 || { grep -E "^(blocked|unrouted|open|net) |ERROR|Error" $(CHECKS_OUT)/chip_trial/trial.log | tail -20; exit 1; }
+	@grep -E "^chip_trial_|^chip trial passed" $(CHECKS_OUT)/chip_trial/trial.log
+	@grep -q "^chip trial passed" $(CHECKS_OUT)/chip_trial/trial.log || { echo "chip trial ended without a verdict"; exit 1; }
 
 # EQUIVALENCE
 # The routed netlist against the RTL, in functional mode, with the scan outputs left out.
@@ -144,7 +149,7 @@ $(SIM_CELLS): scripts/scan_shift.py
 
 scan-shift: $(SIM_CELLS) $(FLOW_OUT)/final.v
 	python3 scripts/scan_shift.py prepare --netlist $(FLOW_OUT)/final.v --chains $(FLOW_OUT)/scan_chains.tsv \
-	  --sdc constraints/shift.sdc --cells $(SIM_CELLS) --models $(SRAM_MODELS) --out $(CHECKS_OUT)/scan_chains.svh
+	  --sdc constraints/shift.sdc --cells $(SIM_CELLS) --models $(SRAM_MODELS) --spare-groups $(SPARE_GROUPS) --out $(CHECKS_OUT)/scan_chains.svh
 	$(SIMULATE) +incdir+$(CHECKS_OUT) $(SIM_CELLS) $(SRAM_MODELS) $(FLOW_OUT)/final.v tb/scan_shift_tb.sv \
 	  --top scan_shift_tb > $(CHECKS_OUT)/scan_shift.log 2>&1 || { status=$$?; grep -v warning $(CHECKS_OUT)/scan_shift.log | tail -20; echo "simulation exit $$status (124 is the time-out)"; exit 1; }
 	python3 scripts/scan_shift.py judge --log $(CHECKS_OUT)/scan_shift.log --pass-line "SCAN SHIFT PASS"
@@ -221,7 +226,7 @@ check-clocks: $(FLOW_OUT)/final.gds
 check-slvt: $(FLOW_OUT)/final.gds
 	python3 scripts/check_physical.py slvt --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
 check-outline: $(FLOW_OUT)/final.gds
-	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
+	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --spare-groups $(SPARE_GROUPS)
 check-physical: check-gray check-clocks check-slvt check-outline
 
 # SIGN-OFF

@@ -21,6 +21,10 @@ MACRO_HALO ?= 1.08
 # PLACEMENT
 PLACE_DENSITY ?= 0.65
 SETUP_MARGIN ?= 0
+# Spare groups for metal-only ECOs take about 1% of the routed logic cells. At the
+# 75,000 routed cells planned that is 750 cells, or 68 groups of 11 (two NAND2, two
+# NOR2, two inverters, a buffer, an AO22, a scan flop and two tie cells).
+SPARE_GROUPS ?= 68
 
 # CLOCK TREES
 CTS_MAX_SKEW ?= 50

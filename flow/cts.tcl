@@ -20,6 +20,20 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# CORE ROOT
+# The core mux stands half way between core_clk and scan_clk on the south edge, so
+# that neither clock's way to the core tree is long. The tree is built from there.
+set core_mux [$block findInst u_core_clk_mux.u_mux]
+set pin_x {}
+foreach port {core_clk scan_clk} {
+  set box [[$block findBTerm $port] getBBox]
+  lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set mux_location [$core_mux getLocation]
+$core_mux setLocation [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}] [lindex $mux_location 1]
+detailed_placement
+puts "core clock mux moved to [ord::dbu_to_microns [lindex [$core_mux getLocation] 0]] um"
+
 # TREES
 # One tree from each root clock mux. Skew and insertion are held under 60 ps and
 # 380 ps per domain, the skew limit with 10 ps to spare for routing.
@@ -97,6 +111,7 @@ dict for {name root} $sram_clocks {
 }
 
 source flow/scan_order.tcl
+source flow/scan_clock.tcl
 
 # TIMING AFTER THE TREE
 # Port budgets follow the built tree, so the constraints are read again.
@@ -124,5 +139,33 @@ report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 20 -format full -fields {fanout capacitance slew} -digits 1 > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full -digits 1 > $reports/cts_hold_paths.txt
 report_design_area
+
+# SPARE FLOP CLOCKS
+# Every spare flop made at placement must hang on the core tree: its clock pin is
+# traced up through the tree's buffers to the root clock mux.
+set core_root [[[$block findInst u_core_clk_mux.u_mux] findITerm Y] getNet]
+set listing [open $::env(FLOW_OUT)/spares_placed.tsv]
+gets $listing
+set spare_flops 0
+while {[gets $listing line] >= 0} {
+  lassign [split $line \t] group name master
+  if {![string match SDFH* $master]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "spare flop $name is missing" }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && $net ne $core_root} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { set net NULL; break }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { error "spare flop $name is not clocked from the core tree" }
+  incr spare_flops
+}
+close $listing
+if {$spare_flops == 0} { error "no spare flops in $::env(FLOW_OUT)/spares_placed.tsv" }
+puts "spare flops on the core tree: $spare_flops"
 
 save_stage cts

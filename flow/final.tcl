@@ -36,6 +36,67 @@ foreach net [$block getNets] {
 }
 puts "nets renamed after their drivers: $renamed"
 
+# SPARE CELLS
+# Every spare made at placement must still stand, with its cell, its dont_touch (gates
+# and tie cells only) and its inputs on the group's tie nets. The group table gives each
+# group's centre for the ECO scripts.
+set listing [open $::env(FLOW_OUT)/spares_placed.tsv]
+gets $listing
+set missing {}
+set kinds {}
+set centres {}
+while {[gets $listing line] >= 0} {
+  lassign [split $line \t] group name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing "$name is gone"
+    continue
+  }
+  set cell [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} $cell {} base
+  if {$base ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]} { lappend missing "$name is now $cell" }
+  set flop [string match SDFH* $cell]
+  if {[$inst isDoNotTouch] == $flop} { lappend missing "$name has dont_touch [$inst isDoNotTouch]" }
+  regexp {^(spare_\d+)_(\w+?)\d*$} $name -> prefix kind
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend missing "$name/$pin is open"
+    } elseif {$pin ne "CLK" && [$net getName] ni [list ${prefix}_hi ${prefix}_lo]} {
+      lappend missing "$name/$pin is on [$net getName], not a tie net of its group"
+    }
+  }
+  dict lappend kinds $kind $name
+  set box [$inst getBBox]
+  dict lappend centres [string range $prefix 6 end] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [string range $name [string length $prefix]+1 end]]
+}
+close $listing
+if {[dict size $centres] != $::env(SPARE_GROUPS)} {
+  lappend missing "[dict size $centres] spare groups, the flow asks for $::env(SPARE_GROUPS)"
+}
+foreach problem $missing { puts "spare check: $problem" }
+if {[llength $missing]} { error "[llength $missing] problems with the spare cells" }
+puts "spares: [join [lmap kind [dict keys $kinds] { format "%d %s" [llength [dict get $kinds $kind]] $kind }] {, }]"
+
+set table [open $::env(FLOW_OUT)/spares.tsv w]
+puts $table "group\tx_um\ty_um\tcells"
+dict for {group members} $centres {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 0]
+    incr y [lindex $member 1]
+  }
+  puts $table [format "%s\t%.2f\t%.2f\t%s" $group \
+    [ord::dbu_to_microns [expr {$x / [llength $members]}]] [ord::dbu_to_microns [expr {$y / [llength $members]}]] \
+    [join [lmap member $members { lindex $member 2 }] " "]]
+}
+close $table
+puts "spares: [dict size $centres] groups written to $::env(FLOW_OUT)/spares.tsv"
+
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
 

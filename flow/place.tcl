@@ -11,6 +11,7 @@ global_placement -density $density
 
 source flow/scan_stitch.tcl
 source flow/test_buffers.tcl
+source flow/spares.tcl
 
 # The root clock muxes are the sources of the trees and stay as synthesized.
 set_dont_touch [get_cells {u_core_clk_mux.* u_rx0_clk_mux.* u_rx1_clk_mux.*}]
@@ -20,7 +21,15 @@ set_dont_touch [get_cells {u_core_clk_mux.* u_rx0_clk_mux.* u_rx1_clk_mux.*}]
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
+# The spares hold their grid points while the placer moves the rest, and are legalized
+# with everything else afterwards.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { lappend spares $inst }
+}
+foreach inst $spares { $inst setPlacementStatus FIRM }
 global_placement -timing_driven -incremental -density $density
+foreach inst $spares { $inst setPlacementStatus PLACED }
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -142,7 +142,17 @@ dict for {chain flops} $chains {
     $input connect $shift_in
     lappend old_nets $old_input
   } else {
-    error "chain $chain: scan_out\[$chain\] is driven by an inverter"
+    # An inverter at the port becomes a buffer of the same drive, since the
+    # inverter that it paired with drops out with the old last flop.
+    set buffer [[ord::get_db] findMaster [regsub {^INV} [[$port_buffer getMaster] getName] BUF]]
+    if {$buffer eq "NULL"} { set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] }
+    $port_buffer swapMaster $buffer
+    set input [$port_buffer findITerm A]
+    set old_input [$input getNet]
+    $input disconnect
+    $input connect $shift_in
+    lappend old_nets $old_input
+    puts "scan chain $chain: the inverter at scan_out\[$chain\] is now [$buffer getName]"
   }
   foreach net $old_nets { remove_unloaded $net }
 

@@ -16,6 +16,8 @@ CHANNEL_UM = 14.0
 MACRO_ROW_UM = 84.0
 CHAINS = 8
 CORE_CHAINS = 6
+SPARE = re.compile(r"spare_\d+_")
+SPARE_FLOPS_PER_GROUP = 1
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 PIN_LAYER = "M5"
@@ -170,7 +172,9 @@ def check_outline(design, settings, sizes, failures):
     utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / (width * height)
     if not PLACED_MIN_PCT <= utilization <= UTILIZATION_MAX_PCT:
         failures.append(f"placed utilization {utilization:.1f}% is not within {PLACED_MIN_PCT} to {UTILIZATION_MAX_PCT}%")
-    print(f"placed cells {counts['cells']} (taps {counts['taps']}, fill {counts['fill']}, macros {counts['macros']})")
+    spares = sum(1 for component in design["components"] if SPARE.match(component["name"]))
+    print(f"placed cells {counts['cells']}, {spares} of them spares (taps {counts['taps']}, fill {counts['fill']}, "
+          f"macros {counts['macros']})")
     print(f"core {width:.2f} x {height:.2f} um, cells {areas['cells']:.0f} um2, taps {areas['taps']:.0f} um2, "
           f"macros {areas['macros']:.0f} um2, utilization {utilization:.1f}%")
     return west, south, east, north
@@ -291,7 +295,7 @@ def check_layers(settings_text, failures):
         failures.append("supply pins are not on M9")
 
 
-def check_chains(design, path, failures):
+def check_chains(design, path, settings, failures):
     chains = {}
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
@@ -312,13 +316,26 @@ def check_chains(design, path, failures):
     stitched = [name.replace("\\", "") for chain in chains.values() for _, name in chain]
     if len(stitched) != len(set(stitched)):
         failures.append("a flop is on two chains")
-    if set(stitched) != scan_flops:
-        failures.append(f"{len(scan_flops - set(stitched))} scan flops off the chains, {len(set(stitched) - scan_flops)} chain entries not scan flops")
+
+    # Spare flops stay off the chains and are counted apart.
+    if not settings.get("SPARE_GROUPS", "").isdigit():
+        raise CheckError("the flow settings give no SPARE_GROUPS")
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    scan_flops -= spares
+    expected_spares = int(settings["SPARE_GROUPS"]) * SPARE_FLOPS_PER_GROUP
+    if len(spares) != expected_spares:
+        failures.append(f"{len(spares)} spare flops, expected {expected_spares}")
+    chained_spares = sorted(spares & set(stitched))
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flops on a chain: {chained_spares[:3]}")
+    if set(stitched) - spares != scan_flops:
+        failures.append(f"{len(scan_flops - set(stitched))} scan flops off the chains, "
+                        f"{len(set(stitched) - spares - scan_flops)} chain entries not scan flops")
     synchronizers = [name for name in stitched if re.search(r"_sync\.(stage|chain)\[", name)]
     if synchronizers:
         failures.append(f"synchronizer flops on a chain: {synchronizers[:3]}")
     lengths = [len(chains.get(chain, [])) for chain in range(CHAINS)]
-    print(f"chains: lengths {lengths}")
+    print(f"chains: lengths {lengths}, {len(scan_flops)} scan flops; spare flops {len(spares)}, counted apart")
 
 
 def read_abstract(path):
@@ -524,7 +541,7 @@ def main():
             check_macros(design, core, float(settings.get("MACRO_HALO", "nan")), failures)
             check_pins(design, core, failures)
             check_layers(scripts, failures)
-            check_chains(design, arguments.chains, failures)
+            check_chains(design, arguments.chains, settings, failures)
         if arguments.lef_abstract:
             ports, _ = read_interface(arguments.interface)
             check_abstract(read_abstract(arguments.lef_abstract), ports, failures)

@@ -15,6 +15,9 @@ KIT_SUFFIX = "_ASAP7_75t_R"
 REGISTER_DELAY_NS = "0.02"
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_\d+_")
+SPARE_FLOPS_PER_GROUP = 1
+TIE_LOW = "TIELOx1"
 TRACE_BUFFER = re.compile(r"^BUF")
 TRACE_INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -294,7 +297,7 @@ def read_chains(path):
     return ordered, {chain: clocks[chain].pop() for chain in clocks}
 
 
-def check_chains(design, chains):
+def check_chains(design, chains, spare_groups):
     netlist = design.netlist
     if "scan_in" not in netlist.ports or "scan_out" not in netlist.ports:
         raise CheckError("the netlist has no scan_in or scan_out port")
@@ -315,9 +318,26 @@ def check_chains(design, chains):
     for name, count in on_chain.items():
         if count > 1:
             problems.append(f"{name} stands {count} times in the chain report")
+    spares = []
     for name, (cell, _) in netlist.cells.items():
-        if SCAN_FLOP.match(base_name(cell)) and name not in on_chain:
+        if not SCAN_FLOP.match(base_name(cell)):
+            continue
+        if SPARE.match(name):
+            spares.append(name)
+        elif name not in on_chain:
             problems.append(f"{name} is a scan flop on no chain")
+
+    # Spare flops stay off the chains, with D, SI and SE on a low tie cell.
+    for name in sorted(spares):
+        if name in on_chain:
+            problems.append(f"spare flop {name} is on a chain")
+        for pin in ("D", "SI", "SE"):
+            source, _, inversions = design.trace_back(design.pin(name, pin))
+            if source in (None, "port") or base_name(design.cell(source)) != TIE_LOW or inversions % 2:
+                problems.append(f"spare flop {name}: {pin} is not tied low")
+    if len(spares) != spare_groups * SPARE_FLOPS_PER_GROUP:
+        problems.append(f"{len(spares)} spare flops, expected {spare_groups * SPARE_FLOPS_PER_GROUP} "
+                        f"for {spare_groups} spare groups")
 
     elements = []
     summary = []
@@ -349,7 +369,7 @@ def check_chains(design, chains):
                 problems.append(f"chain {chain}: scan_out[{chain}] is not driven from QN of {members[-1]}")
             links = sum(element[3] for element in elements if element[0] == chain)
             summary.append((chain, len(members), (len(members) + links + inversions) % 2, inversions % 2))
-    return elements, summary, problems
+    return elements, summary, sorted(spares), problems
 
 
 # SHIFT-MODE FALSE PATHS
@@ -501,7 +521,7 @@ def write_tables(path, design, elements, summary, chain_ends, plain_ends):
 def prepare(args):
     design = Design(Netlist(args.netlist), port_directions([args.cells, *args.models]))
     chains, clocks = read_chains(args.chains)
-    elements, summary, problems = check_chains(design, chains)
+    elements, summary, spares, problems = check_chains(design, chains, args.spare_groups)
 
     members = {element[2] for element in elements}
     false_paths = read_false_paths(args.sdc)
@@ -513,6 +533,7 @@ def prepare(args):
         print(f"chain {chain}: {clocks.get(chain, '?')}, {length} flops, {inverters} inverting links, "
               f"scan_out {'inverted' if output_inversion else 'direct'}, scan_out = scan_in "
               f"{'inverted' if parity else 'direct'} after {length} shifts")
+    print(f"spare flops: {len(spares)}, counted apart from the chains")
     for line in report:
         print(f"false path {line}")
     if problems:
@@ -554,6 +575,7 @@ def main():
     tables.add_argument("--cells", required=True, help="cell models written by the cells command")
     tables.add_argument("--models", nargs="+", required=True, help="macro models")
     tables.add_argument("--out", required=True, help="SystemVerilog include to write")
+    tables.add_argument("--spare-groups", type=int, required=True, help="spare groups of the layout, one flop each")
 
     verdict = commands.add_parser("judge", help="fail unless a simulation log holds its pass line")
     verdict.add_argument("--log", required=True)
