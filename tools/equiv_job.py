@@ -38,6 +38,22 @@ def strip_outputs(netlist, ports, top):
     return text
 
 
+# Spare flops have no twin in the RTL. They leave the copy by name, and their count must
+# be exact.
+SPARE_FLOP = re.compile(r"^\s*SDFH\w*\s+(spare_\d+_flop\d+)\s*\(.*?\);[ \t]*\n", re.M | re.S)
+SPARE_FLOPS_PER_GROUP = 1
+
+
+def remove_spare_flops(text, groups):
+    removed = SPARE_FLOP.findall(text)
+    expected = groups * SPARE_FLOPS_PER_GROUP
+    if len(removed) != expected:
+        fail(f"{len(removed)} spare flops in the netlist, expected {expected} for {groups} spare groups")
+    if len(set(removed)) != len(removed):
+        fail("a spare flop is named twice in the netlist")
+    return SPARE_FLOP.sub("", text), removed
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -69,7 +85,10 @@ def write(args):
         if port in port_names(reference_text, "output"):
             fail(f"{port} is still an output of the reference")
 
-    (inputs / "netlist.v").write_text(strip_outputs(args.netlist, args.remove_port, top))
+    netlist, spares = remove_spare_flops(strip_outputs(args.netlist, args.remove_port, top), args.spare_groups)
+    (inputs / "netlist.v").write_text(netlist)
+    (folder / "spare_flops.txt").write_text("".join(f"{name}\n" for name in spares))
+    print(f"equivalence: {len(spares)} spare flops left out of the netlist copy")
 
     # JOB FILE
     # Paths stay relative, since the checker runs in the real folder with its inputs below it.
@@ -135,6 +154,21 @@ def verdict(args):
         if compared == 0 or compared != comparison.get("compare_points_comparable"):
             problem = f"{compared} of {comparison.get('compare_points_comparable')} compare points were compared"
 
+    # With free registers, a register that reaches no compare point is never looked at,
+    # so the spare flops would pass unseen, and so would any other stray register. The
+    # spares leave the copy by name, and the register counts must then be equal.
+    spares_file = folder / "spare_flops.txt"
+    spares = spares_file.read_text().split() if spares_file.is_file() else None
+    stores = report.get("counted", {}).get("stores") if report else None
+    if problem is None:
+        if spares is None:
+            problem = f"no list of the spare flops in {folder}"
+        elif not isinstance(stores, list) or len(stores) != 2:
+            problem = "the report gives no register count for each design"
+        elif stores[0] != stores[1]:
+            problem = f"the reference has {stores[0]} registers and the netlist {stores[1]}, " \
+                      f"after {len(spares)} spare flops left it"
+
     if problem:
         print("\n".join(tail))
         fail(problem)
@@ -142,6 +176,7 @@ def verdict(args):
     resources = report.get("resources", {})
     print(f"equivalence: proved, {report['comparison']['compare_points_compared']} compare points, "
           f"{resources.get('wall_s', 0):.0f} s, {resources.get('peak_rss_mb')} MB")
+    print(f"equivalence: {stores[0]} registers in each design, {len(spares)} spare flops left out of the netlist")
     for assumption in report.get("assumes", []):
         print(f"equivalence: assumes {assumption}")
 
@@ -157,6 +192,7 @@ def main():
     job.add_argument("--libs", nargs="+", required=True)
     job.add_argument("--remove-port", nargs="+", default=[])
     job.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE")
+    job.add_argument("--spare-groups", type=int, required=True, help="spare groups of the layout, one flop each")
     job.add_argument("--threads", type=int, required=True)
     job.add_argument("--wall", type=int, required=True, help="seconds")
     job.add_argument("--memory", type=int, required=True, help="GB")
