@@ -252,8 +252,8 @@ zero and are ignored on a write.
 Registers
 ---------
 
-Addresses are in 32-bit words. CONTEXTS is the number of contexts, 48 in the
-planned build, and the context registers exist for i below CONTEXTS.
+Addresses are in 32-bit words. CONTEXTS is the number of contexts, 63 in this
+build, and the context registers exist for i below CONTEXTS.
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +445,9 @@ Where requests meet
        poisoned. If the entry goes first and is the frame's /T/, the frame
        ends before the loss and leaves.
    * - Two enabled contexts with the same LLID
-     - Software must not set this up. If it does, the context with the lower
-       index takes the envelope.
+     - Software must not set this up. If it does, the envelope goes to the
+       context whose index is the OR of theirs, and the frames of both can be
+       lost or corrupted.
    * - A counter write and an increment of that counter in the same cycle
      - The write wins and the increment is lost.
    * - A counter read and an increment in the same cycle

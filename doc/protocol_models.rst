@@ -203,7 +203,9 @@ head, a tail and a busy flag.
 The list has no size limit, since it holds only blocks. The model with this
 list passes, and it fails at once when the same-cycle rule is left out.
 
-Testbench case: all 48 contexts with frames of 640 bytes open, a header error,
+Testbench case (written at 48 contexts; at 63 the errors run opens a frame on
+every context at the loss, which the case generator checks): all 48 contexts with
+frames of 640 bytes open, a header error,
 a good header 10 quanta later, then 28 contexts each sending their next
 frame's /S/ and 16 bytes, then a second header error. Expected: every open
 frame is dropped, DROPPED_LOSS counts each once, and FREE_BLOCKS returns to

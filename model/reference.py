@@ -374,7 +374,8 @@ def cycle_of(time_fs):
 
 # BLOCK MODEL
 class Entry:
-    __slots__ = ("kind", "context", "sequence", "position", "data", "ctrl", "uncorr", "channel", "index", "ready")
+    __slots__ = ("kind", "context", "sequence", "position", "data", "ctrl", "uncorr", "channel", "index", "ready",
+                 "head_cycle")
 
     def __init__(self, kind, context, sequence, position, data, ctrl, uncorr, channel, index, ready):
         self.kind = kind
@@ -387,6 +388,7 @@ class Entry:
         self.channel = channel
         self.index = index
         self.ready = ready
+        self.head_cycle = None    # first cycle at the head
 
 
 class Context:
@@ -545,7 +547,6 @@ class Block:
         self.loss_flags = [False, False]
         self.loss_was = False
         self.wait_timer = 0
-        self.hold_timer = 0
         self.free = BLOCKS
         self.reclaim = 0
         self.reclaim_queue = deque()
@@ -593,6 +594,8 @@ class Block:
     def head(self, channel):
         queue = self.deskew[channel]
         if queue and queue[0].ready <= self.cycle:
+            if queue[0].head_cycle is None:
+                queue[0].head_cycle = self.cycle
             return queue[0]
         return None
 
@@ -841,7 +844,6 @@ class Block:
             self.loss_flags[channel] = False
             if not self.merger_applied and self.activation == entry.sequence:
                 self.apply_merger_config()
-            self.hold_timer = 0
         elif entry.kind == LOSS_OPEN:
             self.loss_flags[channel] = True
         elif entry.kind == LOSS_CLOSE:
@@ -929,15 +931,13 @@ class Block:
             expected = (self.merger_sequence + 1) & 0xFFFF
             if waiting is not None and waiting.kind == EPAM_ENTRY and waiting.sequence == entry.sequence:
                 self.join(other, entry.sequence)
-                self.hold_timer = 0
                 self.update_loss()
                 first = self.choose([self.head(0), self.head(1)])
                 self.pass_entry(first)
                 return
-            if entry.sequence == expected:
-                self.hold_timer += 1
-                if self.hold_timer < JOIN_WAIT:
-                    return
+            # The hold is timed from the EPAM's arrival at the head, also while both were joined.
+            if entry.sequence == expected and self.cycle - entry.head_cycle + 1 < JOIN_WAIT:
+                return
         self.pass_entry(channel)
 
     def choose(self, heads):

@@ -2,7 +2,7 @@
 module grayling_mcrs
   import mcrs_pkg::*;
 #(
-  parameter int CONTEXTS = 48
+  parameter int CONTEXTS = 63
 ) (
   // CHANNEL 0
   input  logic         rx0_clk,

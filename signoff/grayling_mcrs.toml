@@ -1,10 +1,14 @@
 include = "signoff/grayling_mcrs.limits.toml"
 design = "design.json"
 
+# A trial layout in another folder can be judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/grayling_mcrs.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
