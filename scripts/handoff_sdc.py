@@ -258,12 +258,17 @@ def compare(label, reference, handoff, failures):
           f"{len(differing)} endpoint slacks differ")
 
 
+def matches(name, pattern):
+    """A name matches itself; * and ? stand for any text, and brackets are bus bits."""
+    return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+
+
 def untimed_endpoints(label, result, failures):
     """Every endpoint is timed, but for inputs whose arcs the mode's constants disable and
     those that the constraints name, by name or pattern, with a reason."""
     free, _, _ = summary(result["endpoints"])
     patterns = result["untimed"]
-    named = {name for name in free if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+    named = {name for name in free if any(matches(name, pattern) for pattern in patterns)}
     held = set(result["held"]) - named
     if not held <= set(free):
         failures.append(f"{label}: endpoints marked as blocked by constants are timed: {sorted(held - set(free))[:3]}")
@@ -271,7 +276,7 @@ def untimed_endpoints(label, result, failures):
     if unnamed:
         failures.append(f"{label}: {len(unnamed)} unconstrained endpoints that the constraints do not name, "
                         f"first {unnamed[:3]}")
-    stale = [pattern for pattern in patterns if not any(fnmatch.fnmatchcase(name, pattern) for name in free)]
+    stale = [pattern for pattern in patterns if not any(matches(name, pattern) for name in free)]
     if stale:
         failures.append(f"{label}: {len(stale)} names or patterns of untimed endpoints match no unconstrained "
                         f"endpoint, first {stale[:3]}")

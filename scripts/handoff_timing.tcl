@@ -38,17 +38,12 @@ report_worst_slack -min -digits 3
 # An input whose every arc through its cell the mode's constants disable ends no path,
 # and the timer lists it only because the constants block it; it is marked as such.
 proc blocked_by_constants {pin} {
-  set report [with_output_to_variable { report_edges -from $pin }]
-  set arcs 0
-  set disabled 0
-  foreach line [split $report "\n"] {
-    if {[regexp {^\S+ -> \S+ } $line]} {
-      incr arcs
-    } elseif {[string trim $line] eq "Disabled by constant"} {
-      incr disabled
-    }
+  set edges [get_timing_edges -from $pin]
+  if {[llength $edges] == 0} { return 0 }
+  foreach edge $edges {
+    if {![$edge is_disabled_constant]} { return 0 }
   }
-  expr {$arcs > 0 && $disabled == $arcs}
+  return 1
 }
 
 set endpoints [open $::env(ENDPOINTS) w]
