@@ -605,7 +605,7 @@ def ppm_skew():
 
 
 def errors():
-    case = Case("errors", epochs=13, skew_ps=600_000, lagging=1, first_sequence=0x4400, seed=31)
+    case = Case("errors", epochs=14, skew_ps=600_000, lagging=1, first_sequence=0x4400, seed=31)
     llids = [llid_of(i) for i in range(CONTEXTS)]
     background = llids[:-4]
     d0, d1, d2, d3 = llids[-4:]
@@ -649,30 +649,36 @@ def errors():
     # a loss with every context in a frame
     # The background traffic is placed first, so that each LLID's quanta reach
     # these envelopes in stream order. Frame sizes and positions leave room for
-    # 32 contexts on each channel in one epoch.
+    # 32 contexts on each channel in one epoch. While the frames wait and
+    # nothing else passes the merger, every context must read as not drained.
     openers = [case.frame(llid, 200) for llid in llids]
     position = [10, 10]
     for k, llid in enumerate(llids):
         channel = k % 2
         position[channel] = case.envelope(channel, 10, position[channel], llid, 12)
-    case.timeline.envelope(0, 10, 430, 0x7F01, 20)
-    header_fault(case, 0, 10, 430, "crc")
-    position = [460, 460]
+    case.timeline.envelope(0, 11, 400, 0x7F01, 20)
+    header_fault(case, 0, 11, 400, "crc")
+    position = [430, 430]
     for k, llid in enumerate(llids):
         channel = k % 2
-        position[channel] = case.envelope(channel, 10, position[channel], llid)
+        position[channel] = case.envelope(channel, 11, position[channel], llid)
     for k, llid in enumerate(llids):
         channel = k % 2
-        send(case, channel, 11, 10 + 20 * (k // 2), llid, [64 + k])
+        send(case, channel, 12, 10 + 20 * (k // 2), llid, [64 + k])
 
-    lead = [case.epam_ps(0, epoch) for epoch in range(13)]
-    for epoch in range(1, 12):
+    lead = [case.epam_ps(0, epoch) for epoch in range(14)]
+    for epoch in range(1, 13):
+        if epoch == 10:
+            case.at(case.position_ps(1, 10, 440))
+            for index in range(CONTEXTS):
+                case.read(ref.REG_CTX_CONTROL + index, 0, 3, expect=(3, 3), note="context %d in a frame" % index)
+            continue
         case.at(lead[epoch] + 1_200_000)
-        if epoch in (2, 4, 11):
+        if epoch in (2, 4, 12):
             case.status_checks()
         else:
             case.read(ref.REG_STATUS, 0, 5, note="lock join and loss")
-    case.at(lead[12] + 200_000)
+    case.at(lead[13] + 200_000)
     case.show(ref.REG_HIGH_WATER, 0, 9, "deskew_0_high_water")
     case.show(ref.REG_HIGH_WATER, 16, 9, "deskew_1_high_water")
     case.read(ref.REG_HIGH_WATER, 0, 9, expect=(150, 248), note="deskew 0 high water")
@@ -1024,13 +1030,14 @@ def config():
 
 
 def backpressure():
-    case = Case("backpressure", epochs=9, skew_ps=300_000, lagging=0, first_sequence=0x3333, seed=83)
-    llids = [llid_of(i) for i in range(16)]
-    case.configure(llids)
+    case = Case("backpressure", epochs=11, skew_ps=300_000, lagging=0, first_sequence=0x3333, seed=83)
+    all_llids = [llid_of(i) for i in range(CONTEXTS)]
+    llids = all_llids[:16]
+    case.configure(all_llids)
     traffic = Traffic(case, llids, lengths=(64, 700), max_envelope=80, density=0.7, split_blocks=40)
     traffic.run((0, 1), (7, 200), split_until=(7, 0))
     traffic.trim()
-    lead = [case.epam_ps(1, epoch) for epoch in range(9)]
+    lead = [case.epam_ps(1, epoch) for epoch in range(11)]
     case.at(lead[0] + 100_000)
     case.cfg_ready(40)
     plan = [(0, 500_000, ("rand", 50)), (1, 300_000, ("low",)), (1, 1_800_000, ("rand", 20)),
@@ -1043,14 +1050,23 @@ def backpressure():
         case.read(ref.REG_FREE_BLOCKS, 0, 9, expect=(0, 256), note="free blocks")
         case.read(ref.REG_STATUS, 0, 5, expect=(15, 15), note="locked and joined")
 
-    # one-word frames of one LLID queue up, then leave back to back while more of them are pushed,
-    # so a descriptor push and an accepted out_end of the same context meet in one cycle
-    send(case, 0, 7, 300, llids[10], [12] * 64)
-    case.at(case.position_ps(0, 7, 300))
-    case.ready("low")
-    case.at(case.position_ps(0, 7, 420))
-    case.ready("high")
-    case.at(lead[8] + 200_000)
+    # Each context in turn sends one-word frames on both channels, which queue up and then leave
+    # back to back while more of them are pushed, so that a descriptor push and an accepted
+    # out_end of one context meet in one cycle. Its drained bit is read at the end.
+    length, held = 30, 22
+    epoch, position = 7, 300
+    for llid in all_llids:
+        if position + length + 1 >= case.timeline.length(0, epoch):
+            epoch, position = epoch + 1, 1
+        directed(case, llid, [12] * (2 * length // 3))
+        case.envelope(0, epoch, position, llid, length)
+        case.envelope(1, epoch, position, llid, length)
+        case.at(case.position_ps(0, epoch, position))
+        case.ready("low")
+        case.at(case.position_ps(0, epoch, position + held))
+        case.ready("high")
+        position += length + 2
+    case.at(lead[epoch + 1] + 200_000)
     case.cfg_ready(100)
     case.final_checks()
     case.build(case.now_ps + 200_000)
