@@ -6,7 +6,8 @@ requirements and the plan alone. Every finding came with a failing case that
 could be worked through by hand. The fixes are part of the Grayling-MCRS
 specification, and every row names the testbench run, Murphi model or flow
 check that covers it. A second review of the revised plan added four cases,
-listed after the first fifteen.
+listed after the first fifteen. Release 1.0's layout and the release 1.1 plan were
+reviewed later, and their findings follow.
 
 
 Review of the plan
@@ -230,3 +231,131 @@ Second review
        the accepted last word, counted per context from the descriptor push
        to the transfer of out_end.
      - config, backpressure
+
+
+Review of the release 1.0 layout
+--------------------------------
+
+Release 1.0 (commit 99903a5) was reviewed as a block to be handed to chip
+integration. The six findings below were fixed in release 1.1 on one new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - In shift mode scan_clk clocks every scan flop through all three trees.
+       The test pins are at the east end and the rx roots at the west end, and
+       scan_clk reached the muxes through three small repair cells, 224 ps at
+       SS. Insertion was 538.4 ps and the rx trees' sinks came up to 162.4 ps
+       before the core tree's, against the specification's 380 ps and 60 ps.
+     - Serious
+     - The core mux stands half way between core_clk and scan_clk, a BUFx12f
+       drives scan_clk to it, and a line driver and a short chain of BUFx2
+       before each rx mux bring the rx trees into the core tree's window. The
+       chains are sized in the clock tree stage from the measured gap. The
+       functional rx insertion and the channel inputs are unchanged.
+     - make check-clocks, scan_clk held to 380 ps and 60 ps at SS and FF
+   * - 21
+     - scan_en held every clock gate's SE at 1 in shift mode, and the timer
+       then disables the gate's unconditional clock arc (the GCLK state
+       function reads CLK and the internal latch, which the constant leaves
+       unknown), so no rising edge passes. 16,966 endpoints of 8,460 gated
+       flops were unconstrained in the project's timer, and the flow's shift
+       hold repair did not see them. In func mode the hand-off check left 7
+       endpoints unconstrained.
+     - Serious
+     - The scan flops' enables hang below one root buffer, whose input the
+       shift constraints hold at 1, and the port stays free for the clock
+       gates, so the functional D paths stay out of shift as before. The 7
+       func endpoints are named in the constraints with their reasons. The
+       hand-off check fails on any other unconstrained endpoint.
+     - make check-views, the hold-buffer count by class, func setup at SS
+   * - 22
+     - A functional fix after tape-out needs gates in place for a metal-only
+       ECO. Release 1.0 had none.
+     - Moderate
+     - 68 spare groups of 11 cells (two NAND2, two NOR2, two inverters, a
+       buffer, an AO22 that makes a 2:1 mux with an inverter, a scan flop and
+       two tie cells) are spread over the core, tied, kept through repair and
+       named by group. The spare flops are clocked from the core tree.
+     - make check-floorplan, make scan-shift, make equiv, make check-outline,
+       the final stage's spare check
+   * - 23
+     - The abstract LEF obstructed every layer over the whole block, the pin
+       shapes included, so a chip-level router could reach no pin.
+     - Serious
+     - The obstructions on M5 and M9 are cut back from the database: each pin
+       gets a channel of the layer's wide-shape spacing to the block edge.
+       A small top places the abstract and routes every signal pin.
+     - make check-views (chip-level trial), which fails on the release 1.0
+       abstract
+   * - 24
+     - The routed layout had 67,080 logic cells, 11% under the specification's
+       about 75,000. CONTEXTS = 48 had been chosen while about 6,000 scan-hop
+       hold buffers were counted, and the chains stitched by clock leaf
+       removed them.
+     - Moderate
+     - 61, 62 and 63 contexts were routed on the release 1.1 flow and 63 came
+       nearest (75,005 routed logic cells in the trial, 75,069 in the release
+       layout). No logic was added. The case generator and the reference model
+       were corrected for counts other than 48.
+     - contexts trial record, the eleven bench runs at 63
+   * - 25
+     - The outline was sized for 48 contexts and would not hold 63.
+     - Moderate
+     - The outline is derived again from the routed layout at 63 contexts in
+       the same 61 to 62% band, within the die goal of 47,200 um2.
+     - make check-outline
+
+
+Review of the release 1.1 plan
+------------------------------
+
+The release 1.1 work list was reviewed once by reading, against the requirements and
+the plan, for faults at mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 26
+     - The count was to be chosen before the cells that the other items add.
+       Seeing the gated flops in shift adds hold buffers, spares add about 750
+       cells, and balanced shift clocks change the scan-hop buffers. One
+       context is about 576 routed cells, so the nearest count moves by two.
+     - Moderate
+     - The clocking, constraint, spare and pin changes landed first on 48
+       contexts, then the count, the outline and freeze.
+     - contexts trial record, routed on the release 1.1 flow
+   * - 27
+     - Spare flops left off the chains and unclocked would fail the scan
+       checks and the unconstrained-endpoint checks.
+     - Moderate
+     - Spare flops are clocked from the core tree with D, SI and SE tied low,
+       and the scan checks know them by name and count them apart.
+     - make scan-shift, make check-floorplan, make check-views
+   * - 28
+     - Freeing scan_en in shift puts every scan flop's SE free, so the shift
+       hold pass (10 ns period, its own margin) would buffer functional D
+       paths whose 711.1 ps setup it cannot see.
+     - Serious
+     - The scan flops' SE pins stay held at 1 through their own root buffer,
+       and only the clock gates' SE pins follow the free port.
+     - make hold-buffers, func setup at SS
+   * - 29
+     - Between 48 and 63 a context costs about 495 synthesized cells, so
+       75,000 routed cells need about 62 contexts, not 60 or 61.
+     - Minor
+     - 61, 62 and 63 were routed and measured.
+     - contexts trial record

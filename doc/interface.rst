@@ -453,6 +453,9 @@ Where requests meet
    * - A counter read and an increment in the same cycle
      - The order is free. The read returns the value before or after the
        increment, and the increment is never lost.
+   * - A descriptor push and the accepted out_end of one context in the same
+       cycle
+     - The context's count of frames in flight is unchanged.
    * - A DESKEW_HIGH_WATER write and a new high-water mark in the same cycle
      - The clear wins. From the next cycle the fields follow the occupancy
        again.

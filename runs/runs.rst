@@ -126,3 +126,30 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 11,944 routed; 67,080 logic cells
      - ``release_signoff.rst``
+   * - Release 1.1 flow at 48 contexts: scan clock trunk, scan enable root, spares
+     - detailed route
+     - +9.8
+     - 0
+     - +15.9
+     - 0 (not read for this run)
+     - 0
+     - 12,061 routed; 67,170 logic cells and 748 spares
+     - ``release_1_1_layout.rst``
+   * - CONTEXTS 61, 62, 63 on the release 1.1 flow
+     - detailed route
+     - +25.6, +18.5, +29.3
+     - 0
+     - +15.8
+     - 0 (28 to 53 edges over adjusted capacity, all with free tracks)
+     - 0
+     - 13,508 to 13,708; 74,545, 74,922, 75,005 logic cells
+     - ``contexts_trial.rst``
+   * - Release 1.1 at 63 contexts, clean clone
+     - detailed route and sign-off
+     - +29.3 (sign-off +37.3)
+     - 0
+     - +15.8 (sign-off +12.6)
+     - 0 (27 edges over adjusted capacity, all with free tracks)
+     - 0
+     - 13,713 routed; 75,069 logic cells and 748 spares
+     - ``release_1_1_signoff.rst``

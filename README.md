@@ -7,86 +7,131 @@ frames of each LLID in order, out on a 128-bit valid/ready stream. It is one fla
 level, `grayling_mcrs`, in ASAP7 at a core clock of 1406.25 MHz, with 14 SRAM macros.
 The specification, interface, review table and integration notes are in `doc/`.
 
-![Routed layout: standard cells in green, SRAM macros in blue, signal pins in red on the south edge](doc/layout.png)
+![Routed layout: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange, signal pins in red on the south edge](doc/layout.png)
 
 ## Status
 
-**Release 1.0 is commit `99903a5`, signed off** in the modes func and shift at the
-SS, TT and FF corners: SIGNOFF PASS with every own check passing, and
-`signoff run signoff/grayling_mcrs.toml --release` on the same build gave SIGNOFF
-PASS as well (28 passed, nothing open).
+**Release 1.1 is commit `54d45e7`, signed off** in the modes func and shift at the
+SS, TT and FF corners. `make signoff`, run as one piece in a clean clone of that
+commit, rebuilt the level from a clean build to GDS and its hand-off views, passed
+every own check and ran one whole `signoff run signoff/grayling_mcrs.toml`, which
+gave SIGNOFF PASS (27 passed, run record Release 1.1 sign-off, 75 minutes).
+`signoff run signoff/grayling_mcrs.toml --release` on the same build gave
+SIGNOFF PASS as well (28 passed, nothing open, 42 minutes). The lock check had nothing to compare in the clone; `signoff lock`
+in the working checkout passed. The figures below come from that run and that layout
+unless a row says otherwise. Figures that rest on the SRAMs' typical-only views
+(timing through them, power and IR drop) are estimates. The RTL is frozen at commit
+`bc01078`, at 63 contexts.
 
-`make signoff`, run as one piece in a clean clone of commit `99903a5`, rebuilt the
-level from a clean build to GDS and its hand-off views, passed every own check and
-ran one whole `signoff run signoff/grayling_mcrs.toml`, which gave SIGNOFF PASS in
-the modes func and shift at the SS, TT and FF corners with extracted parasitics
-(run record Release sign-off, 51 minutes). The lock check had nothing to compare in
-the clone; `signoff lock` in the working checkout passed. The figures below come
-from that run and that layout unless a row says otherwise. Figures that rest on the
-SRAMs' typical-only views (timing through them, power and IR drop) are estimates.
-RTL freeze stands at commit `b49fd8d`, at 48 contexts.
+Release 1.0 (commit `99903a5`, 48 contexts) stays buildable: `git checkout 99903a5`
+and `make signoff` rebuild it as its run record Release sign-off describes.
+
+### What changed from release 1.0, and why
+
+A review of release 1.0 as a block for chip integration found six faults, now rows
+20 to 25 of the design review table; the review of the release 1.1 plan added rows 26
+to 29.
+
+- **scan_clk in shift** had 538.4 ps of insertion and 162.4 ps between the trees,
+  against the specification's 380 ps and 60 ps, because repair drove it through
+  three small cells and the rx trees are shorter than the core tree. The core root
+  mux now stands half way between core_clk and scan_clk, a BUFx12f drives scan_clk to
+  it, and a line driver and a measured chain of BUFx2 before each rx mux balance the
+  trees (run record Release 1.1 layout changes, three designs compared).
+- **Every endpoint is timed in shift.** The case on scan_en held the clock gates'
+  SE at 1, which stops the timer's rising edge through them, so 8,460 gated flops
+  were unclocked in the project's timer. The scan flops' enables now hang below one
+  root buffer held at 1, and the port stays free for the gates. The hand-off check
+  fails on any unconstrained endpoint that the constraints do not name with a reason.
+- **Spare cells**: 68 groups of 11 cells (748) for metal-only ECOs, spread over the
+  core, tied, named by group and counted apart from the logic cells.
+- **Pin access**: the abstract's obstructions are cut back around each pin, and a
+  chip-level trial routes all 393 signal pins to a top's south edge.
+- **Size**: CONTEXTS went from 48 to 63, the count whose routed layout comes nearest
+  75,000 logic cells (run record Contexts trial, section Routed on the release 1.1
+  flow). The case generator and reference model were corrected for counts other than
+  48. No logic was added.
+- **Outline**: derived again at 63 contexts, 302.94 x 153.63 um, within the new die
+  goal of 47,200 um2.
+
+### Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Testbench, eleven runs, RTL and netlists | all pass | 11 of 11, gate-level 22 of 22 items | whole sign-off run (bench, gatesim) |
 | Coverage, lines and branches | 90% | 99.3%, 99.0% | whole sign-off run |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | whole sign-off run |
+| Mutants caught, all and control | 85%, 70% | 28 of 30, 17 of 20; 28 of 30, 19 of 20 with the tests of `a8cfb44` | whole sign-off run; bench and mutants run on `a8cfb44` |
 | Goodput of the sustained workload | 100% | 100% | whole sign-off run (bench run `workload`) |
-| Frame latency, pins to first word | 24.8 ns | 17.3 ns | whole sign-off run (bench run `workload`) |
-| ppm and skew: slips, order, deskew high-water | none, all, 248 of 256 | 0, 246 of 246, 238 | bench run `ppm_skew`, tree of `2df5a4b` (run record ppm and skew run) |
-| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 67,080 routed logic cells, 58,022 synthesized | whole sign-off run |
-| Setup slack, all modes and corners | 0 ps | +31.2 ps (func, SS; estimate) | whole sign-off run |
-| Hold slack, all modes and corners | 0 ps | +11.8 ps (shift, FF; estimate) | whole sign-off run |
-| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 159.0 ps, 32.5 ps | `make check-gray`, in the Gray-bus table |
-| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 26.9, 3.1, 2.4 ps | `make check-clocks` |
-| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 325.8, 199.9, 161.7 ps (SS) | `make check-clocks` |
-| scan_clk in shift, insertion and skew | none | 538.4 ps, 162.4 ps between the trees (SS) | `make check-clocks` |
-| SLVT share of logic cells | 28% | 5.78% | `make check-slvt` |
-| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, 44,400 um2 | 61.53%, 2.0000, 43,622 um2 | `make check-outline` |
-| Static IR drop per rail | 3% | 1.32% VDD, 1.34% VSS (estimate) | whole sign-off run |
-| Power | none | 114.8 mW (estimate) | whole sign-off run |
+| Frame latency, pins to first word | 24.8 ns | 17.5 ns | whole sign-off run (bench run `workload`) |
+| ppm and skew: slips, order, deskew high-water | none, all, 248 of 256 | 0, 256 of 256, 238 | whole sign-off run (bench run `ppm_skew`, its RUN SUMMARY line) |
+| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 75,069 routed logic cells and 748 spares (sign-off placed_cells 75,817), 65,219 synthesized | `make check-outline`, whole sign-off run |
+| Setup slack, all modes and corners | 0 ps | +37.3 ps (func, SS; estimate) | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +12.6 ps (shift, FF; estimate) | whole sign-off run |
+| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 162.3 ps, 27.2 ps | `make check-gray`, in the Gray-bus table |
+| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 26.8, 2.4, 2.7 ps | `make check-clocks` |
+| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 358.7, 183.0, 162.8 ps (SS) | `make check-clocks` |
+| scan_clk in shift, insertion and skew | 380 ps, 60 ps | 368.8 ps, 35.7 ps (SS); 220.1 ps, 28.1 ps (FF) | `make check-clocks` |
+| SLVT share of logic cells | 28% | 6.03% | `make check-slvt` |
+| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, 47,200 um2 | 61.57%, 2.0000, 46,541 um2 | `make check-outline` |
+| Static IR drop per rail | 3% | 1.96% VDD, 1.52% VSS (estimate) | whole sign-off run |
+| Power | none | 116.5 mW (estimate) | whole sign-off run |
 | Routing layers | M1 to M7, M8 and M9 for power | as limited | whole sign-off run (routing) |
 | DRC | 0 | 0 router markers, 0 sign-off violations | `make check-flow`, whole sign-off run |
-| Equivalence of the routed netlist with the RTL | proved | proved, 1,901 points | `make equiv` |
-| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass (six of 2,902 or 2,903 core flops, one of 671 per rx domain) | `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points, spare flops left out by name | `make equiv` |
+| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass (six of 3,408 or 3,409 core flops, one of 671 per rx domain), 68 spare flops counted apart | `make scan-shift` |
 | Control outputs after reset | never unknown | pass | `make reset-x` |
-| Hand-off constraints and LEF pins | stand alone, interface order | same endpoints and slacks, pins in order | `make check-views` |
-| Hold buffers | none | 1,886, of which 834 on scan hops | `make hold-buffers` (same layout, working checkout) |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | same endpoints and slacks; 75 and 110 unconstrained endpoints, all named or blocked by constants; pins in order; chip-level trial routes 393 of 393 signal pins, 0 markers | `make check-views` |
+| Spare cells | about 1% of logic cells | 68 groups, 748 cells (1.0%) | `make check-outline`, final stage |
+| Hold buffers | none | 2,179, of which 895 on scan hops | `make hold-buffers` (same layout, clean clone) |
 
 Closed: the specification and interface document, the review table, the protocol
-models (`make model`, outside CI), the full-size RTL at 48 contexts and its freeze,
+models (`make model`, outside CI), the full-size RTL at 63 contexts and its freeze,
 the self-checking testbench with eleven runs, constraints for both modes with a
-reason for each exception, the flow from synthesis to a routed, filled GDS at the
-specification's outline, the hand-off views with constraints that stand alone, the
-project's own checks and the whole sign-off run.
+reason for each exception and every endpoint timed or named, the flow from synthesis
+to a routed, filled GDS at the specification's outline with spare groups, the hand-off
+views with constraints that stand alone and an abstract whose pins a chip-level router
+reaches, the project's own checks and the whole sign-off run.
 
 Open, listed in `signoff/pending`:
 
-- Two mutants survive, both without effect at any port or register under legal
-  inputs: the reset value of the core-state synchronizer's second stage, and the rx
-  running flag stuck on in the elastic buffer's write window (`mutant_survivors`).
+- Three mutants survive, each without effect at any port or register under legal
+  inputs: the reset value of the core-state synchronizer's second stage, the rx
+  running flag stuck on in the elastic buffer's write window, and one outstanding
+  counter's increment ignoring the first edge of a reset (argued from the RTL, not
+  proved) (`mutant_survivors`). The two control mutants that survived at 63 contexts
+  are caught by better tests since commit `a8cfb44`, which came after the release run.
 
 Misses and weaknesses, not failures of a check:
 
-- The routed layout has 67,080 logic cells, 11% under the specification's plan of
-  about 75,000. The plan counted about 6,000 hold buffers on the scan hops, which
-  the chains no longer need now that they are stitched by clock leaf (run record
-  Hold repair on the scan hops). No logic was added to make up the count.
-- The routed utilization of 61.53% leaves 0.47 points below the 62% ceiling for
-  later ECOs.
+- The kit's SDFH has an unconditional hold arc from CLK to D, so the functional D paths
+  keep a hold check in shift mode, as in release 1.0, and the shift hold pass pads the
+  gated flops' D paths too. Functional hold buffers rose to 1,161 (release 1.0 about
+  760 at 48 contexts), not split between that and the 31% more context logic.
+  Functional setup at SS stays positive.
+- The scan clock chains are tuned at the slow corner only. At FF the rx sinks sit
+  near the early end of the core tree's window (28.1 ps of skew, against 60).
+- At 63 contexts scan_clk insertion at SS is 368.8 ps and core_clk's 358.7 ps, 11 and
+  21 ps inside the 380 ps limit.
+- Two enabled contexts with one LLID get the OR of their indexes, which can name
+  another or a missing context. The specification and interface document said the
+  lower index wins; they now describe what the RTL does. The bench does not test it.
+- At a count of 64 the testbench's register-map probe at 0x140 would hit a context
+  register, and nothing in the RTL stops a count above 64 (MAX_CONTEXTS is unused).
+- The reference model's timer for a channel that joins alone restarts differently
+  from the RTL's. No run has shown a difference.
+- The abstract's cut at cfg_out_data[2] stops at a block wire 0.024 um away and relies
+  on DESIGNRULEWIDTH, which the top's router must honour. The chip-level trial routes
+  signal pins only; supply pins are checked by geometry, and no top-level grid was
+  built.
+- The picture's check fails only on no macros or no spare groups, not on a count.
 - The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
   rule (several clocks), so shift mode rests on the scan shift simulation and the
   crossings on the sign-off command. The four-state simulation runs one reset case,
   with idle inputs.
 - The shift-mode false paths rest on the scan shift simulation's assertion, which has
   no delays; their hold margins rest on timing.
-- In shift mode the open timer of the project's scripts passes no clock edge through
-  clock gates whose SE is held at 1, so the flow's shift-mode hold repair does not
-  see the gated flops. The sign-off command times them and passed.
 - The bench's SRAM check in shift sees only the macros that the design reads while
-  shifting. A mutant on a macro that nothing touches then would still pass.
-- The abstract LEF's obstructions cover every layer over the whole block, the pin
-  shapes included. A chip-level route to the pins has not been tried.
+  shifting.
 
 ## Building and testing
 
@@ -105,10 +150,16 @@ placed design.
 `make signoff` rebuilds the level from a clean build to GDS and views, runs the
 project's own checks (`check-floorplan`, `check-flow`, `equiv`, `scan-shift`,
 `reset-x`, `check-physical`, `check-views`) and one whole sign-off run. It runs
-outside CI and takes about 50 minutes and 36 GB. Other targets: `make final` (GDS),
+outside CI and takes about 75 minutes and 36 GB. Other targets: `make final` (GDS),
 `make views` (LEF, Liberty per corner, netlist, SPEF, hand-off SDC per mode and
 corner in `build/views`), `make hold-buffers`, `make port-timing`, `make picture`,
 `make model` (the Murphi models; needs the `rumur` package).
+
+A trial at another context count builds in folders of its own, for example
+`make final CONTEXTS=62 SYNTH_OUT=DIR/synth FLOW_OUT=DIR/flow STAMPS=DIR/stamps`, and
+the sign-off command judges its layout with `-D flow=DIR/flow`. The bench follows the
+RTL's default count only, so bench and gate-level runs need the default and the
+generated cases changed (`python3 model/gen_cases.py` reads the count from the RTL).
 
 `build/` holds everything that is generated. Make it a link to a folder under
 `/var/cache` to keep results between sessions.
