@@ -125,5 +125,6 @@ The worst setup path is a 32-bit counter increment in the register block
 drop rose with the larger die, worst at the descriptor macros on the east edge, and
 stays inside 3%.
 
-Not run here: the continuous integration script, which ran on the landing, and a
-gate-level simulation of the cases that commit a8cfb44 changed.
+``.ci/run`` then passed in a clean clone of commit df736f8 with an empty HOME in 16
+minutes, and its mutants check caught 28 of 30 and 19 of 20 with the tests of
+a8cfb44. Not run: a gate-level simulation of the cases that commit a8cfb44 changed.

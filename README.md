@@ -23,6 +23,9 @@ unless a row says otherwise. Figures that rest on the SRAMs' typical-only views
 (timing through them, power and IR drop) are estimates. The RTL is frozen at commit
 `bc01078`, at 63 contexts.
 
+`.ci/run` passed in a clean clone of commit `df736f8` with an empty HOME in 16
+minutes; its mutants check there caught 28 of 30 and 19 of 20.
+
 Release 1.0 (commit `99903a5`, 48 contexts) stays buildable: `git checkout 99903a5`
 and `make signoff` rebuild it as its run record Release sign-off describes.
 
@@ -60,7 +63,7 @@ to 29.
 |---|---|---|---|
 | Testbench, eleven runs, RTL and netlists | all pass | 11 of 11, gate-level 22 of 22 items | whole sign-off run (bench, gatesim) |
 | Coverage, lines and branches | 90% | 99.3%, 99.0% | whole sign-off run |
-| Mutants caught, all and control | 85%, 70% | 28 of 30, 17 of 20; 28 of 30, 19 of 20 with the tests of `a8cfb44` | whole sign-off run; bench and mutants run on `a8cfb44` |
+| Mutants caught, all and control | 85%, 70% | 28 of 30, 17 of 20; 28 of 30, 19 of 20 with the tests of `a8cfb44` | whole sign-off run; CI on `df736f8` |
 | Goodput of the sustained workload | 100% | 100% | whole sign-off run (bench run `workload`) |
 | Frame latency, pins to first word | 24.8 ns | 17.5 ns | whole sign-off run (bench run `workload`) |
 | ppm and skew: slips, order, deskew high-water | none, all, 248 of 256 | 0, 256 of 256, 238 | whole sign-off run (bench run `ppm_skew`, its RUN SUMMARY line) |
@@ -123,6 +126,9 @@ Misses and weaknesses, not failures of a check:
   on DESIGNRULEWIDTH, which the top's router must honour. The chip-level trial routes
   signal pins only; supply pins are checked by geometry, and no top-level grid was
   built.
+- The cases that commit `a8cfb44` changed (errors and backpressure) passed the RTL
+  bench and the mutants check, but have not yet run on the netlists (gate-level); the
+  release run's gate-level pass is on the cases of `54d45e7`.
 - The picture's check fails only on no macros or no spare groups, not on a count.
 - The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
   rule (several clocks), so shift mode rests on the scan shift simulation and the
