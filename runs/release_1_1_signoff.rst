@@ -127,4 +127,5 @@ stays inside 3%.
 
 ``.ci/run`` then passed in a clean clone of commit df736f8 with an empty HOME in 16
 minutes, and its mutants check caught 28 of 30 and 19 of 20 with the tests of
-a8cfb44. Not run: a gate-level simulation of the cases that commit a8cfb44 changed.
+a8cfb44. ``signoff run --only gatesim`` on the same clone's build passed 22 of 22
+items with those cases in 24 minutes.

@@ -24,7 +24,9 @@ unless a row says otherwise. Figures that rest on the SRAMs' typical-only views
 `bc01078`, at 63 contexts.
 
 `.ci/run` passed in a clean clone of commit `df736f8` with an empty HOME in 16
-minutes; its mutants check there caught 28 of 30 and 19 of 20.
+minutes; its mutants check there caught 28 of 30 and 19 of 20. `signoff run --only
+gatesim` on that clone's build then passed 22 of 22 items with the cases of
+`a8cfb44`.
 
 Release 1.0 (commit `99903a5`, 48 contexts) stays buildable: `git checkout 99903a5`
 and `make signoff` rebuild it as its run record Release sign-off describes.
@@ -126,9 +128,6 @@ Misses and weaknesses, not failures of a check:
   on DESIGNRULEWIDTH, which the top's router must honour. The chip-level trial routes
   signal pins only; supply pins are checked by geometry, and no top-level grid was
   built.
-- The cases that commit `a8cfb44` changed (errors and backpressure) passed the RTL
-  bench and the mutants check, but have not yet run on the netlists (gate-level); the
-  release run's gate-level pass is on the cases of `54d45e7`.
 - The picture's check fails only on no macros or no spare groups, not on a count.
 - The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
   rule (several clocks), so shift mode rests on the scan shift simulation and the
