@@ -119,11 +119,14 @@ $(VIEWS_OUT)/$(TOP).lef: $(STAMPS)/views.sha
 	python3 scripts/pin_table.py --lef $@ --doc doc/integration.rst --layout "the routed $(LAYOUT_NOTE)"
 views: $(VIEWS_OUT)/$(TOP).lef
 
-# The hand-off constraints timed against the project's in fresh sessions, the LEF's pins
-# against the interface document, the integration notes' pin table against the LEF, and
-# a small top that places the abstract and routes each signal pin to the top's south edge.
+# The hand-off constraints timed against the project's in fresh sessions, each timing
+# view against the other corner's (a view that took the other corner's delays fails), the
+# LEF's pins against the interface document, the integration notes' pin table against the
+# LEF, and a small top that places the abstract and routes each signal pin to the top's
+# south edge.
 check-views: $(VIEWS_OUT)/$(TOP).lef
 	$(PINNED) python3 scripts/handoff_sdc.py check $(HANDOFF_TIMING)
+	python3 scripts/view_corners.py --slow $(VIEWS_OUT)/$(TOP)_slow.lib --fast $(VIEWS_OUT)/$(TOP)_fast.lib
 	python3 scripts/check_floorplan.py --lef-abstract $(VIEWS_OUT)/$(TOP).lef --interface doc/interface.rst
 	python3 scripts/pin_table.py --lef $(VIEWS_OUT)/$(TOP).lef --doc doc/integration.rst --check
 	@mkdir -p $(CHECKS_OUT)/chip_trial
@@ -190,9 +193,10 @@ check-floorplan: $(FLOW_OUT)/place.odb
 
 # The layout picture is drawn by KLayout from the routed DEF.
 picture: doc/layout.png
-$(eval $(call stamp,picture,$(FLOW_OUT)/final.def flow/picture.py,$(PLATFORM_DIR)))
+$(eval $(call stamp,picture,$(FLOW_OUT)/final.def flow/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
 doc/layout.png: $(STAMPS)/picture.sha
-	klayout -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
+	klayout -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
+	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
 
 # Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
 STAGES := floorplan power place cts route eco tune final

@@ -67,10 +67,14 @@ for inst in top.each_inst():
         region.transform(pya.ICplxTrans(scale))
         top.shapes(label_layer).insert(region.moved(box.center() - region.bbox().center()))
         macros += 1
-if macros == 0:
-    raise RuntimeError(f"{design}: no SRAM macros")
-if not spare_groups:
-    raise RuntimeError(f"{design}: no spare groups (instances spare_<group>_<kind>)")
+# The drawing must show every macro and every spare group that the flow places.
+expected_macros = int(expected_macros)
+expected_spare_groups = int(expected_spare_groups)
+if macros != expected_macros:
+    raise RuntimeError(f"{design}: {macros} SRAM macros drawn, {expected_macros} expected")
+if len(spare_groups) != expected_spare_groups:
+    raise RuntimeError(f"{design}: {len(spare_groups)} spare groups drawn (instances "
+                       f"spare_<group>_<kind>), {expected_spare_groups} expected")
 
 # One mark at the centre of each spare group
 mark = int(1.6 * um)

@@ -129,3 +129,24 @@ stays inside 3%.
 minutes, and its mutants check caught 28 of 30 and 19 of 20 with the tests of
 a8cfb44. ``signoff run --only gatesim`` on the same clone's build passed 22 of 22
 items with those cases in 24 minutes.
+
+Checks added after the release
+------------------------------
+
+Two of the project's checks were tightened on the release layout, with the design,
+constraints and layout unchanged.
+
+``make check-views`` now also compares the two Liberty views arc by arc
+(scripts/view_corners.py). On the release layout, rebuilt in the working build, it
+compared 804 tables and passed: the FF view reads 0.50 to 0.67 of the SS view, the
+highest being core_clk's minimum period (457.4 ps against 681.8 ps). A FF view written
+once, as a bad input, from a copy of the flow's library script that loads both corners
+in one session, differed from the release FF view only in the minimum period of the
+three clocks, which took the SS values (core_clk 681.8 ps, rx0_clk 1,028.5 ps, rx1_clk
+1,004.0 ps). The check failed on it with six problems, one for each clock and edge.
+Clock-to-output and insertion arcs came out right in that session, so the views did
+not hide hold at the top, but the minimum period did mix the corners.
+
+The layout picture's script now fails unless it draws 14 macros and as many spare
+groups as the flow places (68). It drew the release picture unchanged, and failed
+once with 13 macros expected and once with 67 groups expected.

@@ -85,7 +85,7 @@ to 29.
 | Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points, spare flops left out by name | `make equiv` |
 | Scan chains | 8, shift through every chain, SRAMs idle | 8 pass (six of 3,408 or 3,409 core flops, one of 671 per rx domain), 68 spare flops counted apart | `make scan-shift` |
 | Control outputs after reset | never unknown | pass | `make reset-x` |
-| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | same endpoints and slacks; 75 and 110 unconstrained endpoints, all named or blocked by constants; pins in order; chip-level trial routes 393 of 393 signal pins, 0 markers | `make check-views` |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | same endpoints and slacks; 75 and 110 unconstrained endpoints, all named or blocked by constants; pins in order; FF view at most 0.75 of SS on every delay arc and clock check (worst 0.671, after the release, run record Release 1.1 sign-off); chip-level trial routes 393 of 393 signal pins, 0 markers | `make check-views` |
 | Spare cells | about 1% of logic cells | 68 groups, 748 cells (1.0%) | `make check-outline`, final stage |
 | Hold buffers | none | 2,179, of which 895 on scan hops | `make hold-buffers` (same layout, clean clone) |
 
@@ -128,11 +128,13 @@ Misses and weaknesses, not failures of a check:
   on DESIGNRULEWIDTH, which the top's router must honour. The chip-level trial routes
   signal pins only; supply pins are checked by geometry, and no top-level grid was
   built.
-- The picture's check fails only on no macros or no spare groups, not on a count.
 - The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
   rule (several clocks), so shift mode rests on the scan shift simulation and the
   crossings on the sign-off command. The four-state simulation runs one reset case,
   with idle inputs.
+- The views' corner check compares the FF and SS views with each other, by ratio at
+  one table entry, and not with a flat timing of the block: a view wrong at both
+  corners alike, or off by less than the margin to 0.75, would pass it.
 - The shift-mode false paths rest on the scan shift simulation's assertion, which has
   no delays; their hold margins rest on timing.
 - The bench's SRAM check in shift sees only the macros that the design reads while
