@@ -150,3 +150,11 @@ not hide hold at the top, but the minimum period did mix the corners.
 The layout picture's script now fails unless it draws 14 macros and as many spare
 groups as the flow places (68). It drew the release picture unchanged, and failed
 once with 13 macros expected and once with 67 groups expected.
+
+Both checks are in commit 40c94b2. ``.ci/run`` passed in a clean clone of it with an
+empty HOME in 17 minutes; its mutants check caught 28 of 30 and 19 of 20, and its
+routed DEF is byte for byte the release build's. ``make signoff`` in a fresh clean
+clone of 40c94b2 then gave SIGNOFF PASS (27 passed) in 66 minutes with every own
+check passing, the view check reading 804 tables and a worst ratio of 0.671, and
+``signoff run --record`` wrote the same 16 figures as the release run (setup +37.3
+ps, hold +12.6 ps, 65,219 synthesized cells, die 46,541 um2, 116.48 mW).

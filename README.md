@@ -28,6 +28,15 @@ minutes; its mutants check there caught 28 of 30 and 19 of 20. `signoff run --on
 gatesim` on that clone's build then passed 22 of 22 items with the cases of
 `a8cfb44`.
 
+Commit `40c94b2`, after the release, added two checks with the design, constraints
+and layout unchanged: `make check-views` compares the SS and FF timing views, and the
+layout picture fails on a wrong count of macros or spare groups. `.ci/run` passed in
+a clean clone of `40c94b2` with an empty HOME in 17 minutes (mutants 28 of 30 and 19
+of 20), and its routed DEF is identical to the release build's. `make signoff` in
+another clean clone of `40c94b2` gave SIGNOFF PASS (27 passed) with every own check
+passing, the new one included, in 66 minutes, with the same recorded figures as the
+release run (run record Release 1.1 sign-off, section Checks added after the release).
+
 Release 1.0 (commit `99903a5`, 48 contexts) stays buildable: `git checkout 99903a5`
 and `make signoff` rebuild it as its run record Release sign-off describes.
 
