@@ -6,8 +6,8 @@ requirements and the plan alone. Every finding came with a failing case that
 could be worked through by hand. The fixes are part of the Grayling-MCRS
 specification, and every row names the testbench run, Murphi model or flow
 check that covers it. A second review of the revised plan added four cases,
-listed after the first fifteen. Release 1.0's layout and the release 1.1 plan were
-reviewed later, and their findings follow.
+listed after the first fifteen. Release 1.0's layout and the release 1.1 and 1.2
+plans were reviewed later, and their findings follow.
 
 
 Review of the plan
@@ -359,3 +359,107 @@ the plan, for faults at mode changes and against the budgets.
      - Minor
      - 61, 62 and 63 were routed and measured.
      - contexts trial record
+
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 changes how an envelope is steered when its LLID matches two or more
+enabled contexts, as a functional ECO on the release 1.1 layout. Rows 30 and 31
+are the faults of releases 1.0 and 1.1 that the change removes, the second found
+by following the release 1.1 RTL. The plan was then reviewed once by reading,
+against the requirements and the plan, for faults in ordinary operation, at
+limits and mode changes, and against the budgets. Its five findings are rows 32
+to 36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - Contexts 1 and 2 both hold LLID A and context 3 holds LLID C, all
+       enabled. The parsers steer A's envelopes to context 1 | 2 = 3. With no
+       frame open there, the envelope's /S/ opens one, and a frame of link A
+       leaves with a good FCS and out_llid C.
+     - Serious
+     - From release 1.2 the lowest matching index takes the envelope on both
+       channels and the higher contexts get no entries. Each parser records
+       the mistake in its own sticky bit of DUPLICATE_LLID (0x008).
+     - duplicate_llid (the OR names a third enabled context with frames in
+       flight), make functional-eco, signoff/grayling_mcrs_eco.toml (rtl)
+   * - 31
+     - At 63 contexts, contexts 1 and 62 hold LLID A. The OR is 63, past the
+       last context. The entries are stored, merged in key order and packed
+       against no context, so A's frames vanish and no counter moves. A frame
+       that context 1 or 62 had open gets no bytes while the pair stands.
+     - Moderate
+     - The lowest matching index is always an enabled context, and
+       DUPLICATE_LLID shows the mistake. What releases 1.0 and 1.1 do is
+       written into the specification, section Duplicate LLIDs.
+     - duplicate_llid (a pair whose OR is 63)
+   * - 32
+     - The first work list changed rtl/ and pointed the release sign-off
+       configuration at the ECO netlist. make could then no longer rebuild or
+       judge release 1.1, and a shallow clone holds no older commit to rebuild
+       the base from. The requirements keep a frozen design as it is.
+     - Serious
+     - rtl/, flow/ and the release configuration keep their release 1.1
+       content. The RTL and test changes are a patch in eco/, applied by make
+       to a copy under build/, and the change is a script on the release 1.1
+       database. The ECO has its own sign-off configuration with the locked
+       limits, a frozen table and its own targets.
+     - make functional-eco, signoff/grayling_mcrs_eco.toml (frozen)
+   * - 33
+     - If the lowest-index encode gets a register stage of its own,
+       envelope_context_q is still loaded in the cycle in which the first
+       payload entry of the envelope takes it. That entry, which usually holds
+       the /S/, is steered to the previous envelope's context. Delaying the
+       whole entry path to match would add about 240 flops and a cycle.
+     - Serious
+     - The check stage registers the enabled match lines in place of the
+       6-bit index (57 more flops per parser), and the encode uses the cycle
+       before envelope_context_q, which held only a mux. The parser's latency
+       is unchanged.
+     - duplicate_llid, signoff/grayling_mcrs_eco.toml (rtl), the release 1.2
+       ECO run record (lookup slack)
+   * - 34
+     - Context 5 holds LLID A with a frame open when software enables context
+       2 with the same tag. From EPAM A context 2 takes the LLID and context 5
+       gets nothing more. Its frame is never poisoned and never ends, so a
+       bench that expects every frame of A under the lower index cannot pass.
+     - Moderate
+     - The specification states that the frame stays open until software
+       disables context 5, and that the disable drops it and counts it in
+       DROPPED_OTHER. The bench expects exactly that.
+     - duplicate_llid (duplicate made by a staged enable)
+   * - 35
+     - A new register placed on a spare flop fails twice. The equivalence job
+       removes the spare flops by name and expects all 68 of them, and a spare
+       flop has SE and SI tied, so it would sit off the scan chains.
+     - Serious
+     - The ECO adds new scan flops only, stitched into the nearest chain of
+       their domain. The 68 spare groups stay untouched for a later
+       metal-only change.
+     - signoff/grayling_mcrs_eco.toml (equiv), make scan-shift on the ECO
+       database
+   * - 36
+     - Around the match logic most core clock leaves hang below the
+       per-context clock gates. A new flop clocked from the nearest leaf would
+       then toggle only when that context is written, and the ECO netlist
+       would no longer match its RTL.
+     - Serious
+     - Each new flop is clocked from a leaf gated as its RTL register is,
+       which is an ungated core leaf for every register of this change, and
+       the ECO stage checks the driver of each leaf that it uses.
+     - make functional-eco, signoff/grayling_mcrs_eco.toml (equiv)
+
+Two lesser points went straight into the documents. The outcome when a flag set
+meets a write-one clear is given in the Grayling-MCRS interface document, section
+Where requests meet. out_llid is the context's tag and cannot show which of two
+contexts took a frame, so the bench reads the drained bits and the drop counters
+instead.

@@ -355,6 +355,19 @@ build, and the context registers exist for i below CONTEXTS.
      - RW
      - 0
      - the same for deskew buffer 1. A write of any value clears both fields
+   * - 0x008
+     - DUPLICATE_LLID
+     - 0
+     - RW1C
+     - 0
+     - parser 0 has checked a good header whose LLID matched two or more
+       contexts enabled in its view
+   * -
+     -
+     - 1
+     - RW1C
+     - 0
+     - the same for parser 1
    * - 0x010 to 0x01B
      - counters
      - 31:0
@@ -387,7 +400,15 @@ build, and the context registers exist for i below CONTEXTS.
      - context i drained
 
 Every other address answers status 2, and so do the context registers for i
-from CONTEXTS to 63.
+from CONTEXTS to 63. Releases 1.0 and 1.1 have no DUPLICATE_LLID and answer
+status 2 at 0x008 as well.
+
+DUPLICATE_LLID is new in release 1.2. Writing 1 to a bit clears it, and
+writing 0 leaves it as it is. A bit is set whether or not its channel is
+enabled, and it stays set until software clears it. The Grayling-MCRS
+specification, section Duplicate LLIDs, says when a parser sets its bit and
+which context then takes the envelope. 0x008 lies below the context registers
+for every value of CONTEXTS.
 
 CONTROL and CTX_CONTROL read back the requested enables. A change reaches both
 parsers and the merger at a common EPAM, as the Grayling-MCRS specification,
@@ -444,10 +465,22 @@ Where requests meet
      - Channel 0's entry goes first. If the marker goes first, the frame is
        poisoned. If the entry goes first and is the frame's /T/, the frame
        ends before the loss and leaves.
-   * - Two enabled contexts with the same LLID
-     - Software must not set this up. If it does, the envelope goes to the
-       context whose index is the OR of theirs, and the frames of both can be
-       lost or corrupted.
+   * - Two or more enabled contexts with the same LLID
+     - Software must not set this up. From release 1.2 the lowest matching
+       index takes the envelope and the parser sets its DUPLICATE_LLID bit.
+       The higher contexts get no entries, and a frame that one of them has
+       open stays open until that context is disabled, which drops it
+       (DROPPED_OTHER). Releases 1.0 and 1.1 send the envelope to the context
+       whose index is the OR of the matching indexes. A third enabled context
+       named by the OR delivers the LLID's frames under its own out_llid.
+       Index 63 at 63 contexts names no context, and its entries are
+       discarded without a count.
+   * - A duplicate match that sets a DUPLICATE_LLID bit and a write of 1 to
+       that bit in the same cycle
+     - The set wins, and the bit reads 1 afterwards.
+   * - A DUPLICATE_LLID read and a set in the same cycle
+     - The order is free. The read returns the bit before or after the set,
+       and the set is never lost.
    * - A counter write and an increment of that counter in the same cycle
      - The write wins and the increment is lost.
    * - A counter read and an increment in the same cycle
