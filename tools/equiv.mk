@@ -26,7 +26,7 @@ EQUIV_STAGES = SYNTH_OUT=$(EQUIV_OUT)/synth $(PINNED) gatesyn \
   'source tools/synth.tcl'
 
 # JOB AND CHECK
-EQUIV_JOB = python3 tools/equiv_job.py write --design design.json --netlist $(EQUIV_NETLIST) \
+EQUIV_JOB = python3 tools/equiv_job.py write --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) \
   --folder $(EQUIV_OUT) --libs $(EQUIV_LIBS) --remove-port $(EQUIV_SCAN_OUTPUTS) \
   --constant scan_en=0 scan_mode=0 --spare-groups $(SPARE_GROUPS) --threads $(THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
 
