@@ -2,6 +2,7 @@ TOP := grayling_mcrs
 
 include tools/tools.mk
 include flow/config.mk
+include eco/config.mk
 include tools/equiv.mk
 include tools/simulate.mk
 
@@ -12,16 +13,37 @@ CPUS ?= 0-7
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# OUTPUT FOLDERS
+# ECO=1 turns every target below to release 1.2, the functional ECO of the release 1.1
+# layout, whose patched sources make eco-source copies to build/eco/src.
+ECO_OUT := build/eco
+ECO_SOURCE := $(ECO_OUT)/src
+ifeq ($(ECO),1)
+DESIGN_JSON := $(ECO_OUT)/design.json
+SYNTH_OUT := $(ECO_OUT)/synth
+FLOW_OUT := $(ECO_OUT)/flow
+STAMPS := $(ECO_OUT)/stamps
+VIEWS_OUT := $(ECO_OUT)/views
+CHECKS_OUT := $(ECO_OUT)/checks
+EQUIV_OUT := $(ECO_OUT)/equiv
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: run make eco-source first))
+else
+DESIGN_JSON := design.json
 SYNTH_OUT := build/synth
 FLOW_OUT := build/flow
 STAMPS := build/stamps
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VIEWS_OUT := build/views
+CHECKS_OUT := build/checks
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+endif
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing lookup-slack eco-source functional-eco signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -35,7 +57,7 @@ $(STAMPS)/$(1).sha: FORCE $(2)
 endef
 
 # SYNTHESIS
-$(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTHESIS_VERSION) CONTEXTS=$(CONTEXTS) $(SYNTH_EFFORT)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTHESIS_VERSION) CONTEXTS=$(CONTEXTS) $(SYNTH_EFFORT)))
 $(SYNTH_OUT)/$(TOP).v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
@@ -44,6 +66,7 @@ synth: $(SYNTH_OUT)/$(TOP).v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own, with a DEF beside it.
+# Release 1.2 has a single stage of its own, further below.
 define layout_stage
 	@mkdir -p $(FLOW_OUT)
 	$(LAYOUT_STAGE) flow/$(1).tcl > $(FLOW_OUT)/$(1).log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/$(1).log | tail -20; exit 1; }
@@ -52,6 +75,7 @@ endef
 # The DEF is written with the database.
 $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb ;
 
+ifneq ($(ECO),1)
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
 $(eval $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_SHARE) $(CORE_MARGIN) $(MACRO_CHANNEL)))
 $(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
@@ -92,6 +116,39 @@ tune: $(FLOW_OUT)/threshold_swaps.tsv
 $(eval $(call stamp,final,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/threshold_swaps.tsv flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(SPARE_GROUPS)))
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sha
 	$(call layout_stage,final)
+endif
+
+# RELEASE 1.2
+# The frozen sources are copied and the patch set applied; the copy has a design
+# description of its own, with its paths from the project root.
+ECO_FROZEN := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m model/Makefile tests/cases/*/*))
+$(eval $(call stamp,eco_source,eco/series $(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_design.py,))
+$(ECO_OUT)/design.json: $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r --parents $(ECO_FROZEN) $(ECO_SOURCE)/
+	@echo "copied $(words $(ECO_FROZEN)) release 1.1 files to $(ECO_SOURCE)"
+	for patch in $(ECO_PATCHES); do patch -p1 -F0 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) --out $@
+eco-source: $(ECO_OUT)/design.json
+
+# The functional ECO works on the release 1.1 final database, which it checks by its
+# DEF's checksum, and on the patched copy's synthesized netlist.
+ECO_BASE := build/flow/final.def
+ifeq ($(ECO),1)
+$(eval $(call stamp,functional_eco,$(ECO_BASE) build/synth/$(TOP).v $(NETLIST) flow/common.tcl scripts/eco_plan.py eco/layout.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_VERSION) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SHIFT_HOLD_MARGIN)))
+$(FLOW_OUT)/final.odb: $(STAMPS)/functional_eco.sha
+	@echo "$(ECO_BASE_DEF_SHA256)  $(ECO_BASE)" | sha256sum --check --status || { echo "$(ECO_BASE) is not the release 1.1 layout"; exit 1; }
+	@mkdir -p $(FLOW_OUT)
+	python3 scripts/eco_plan.py --base-netlist build/synth/$(TOP).v --netlist $(NETLIST) --out $(FLOW_OUT) > $(FLOW_OUT)/plan.log 2>&1 || { tail -20 $(FLOW_OUT)/plan.log; exit 1; }
+	ECO_FLOW_OUT=$(FLOW_OUT) $(LAYOUT_STAGE) eco/layout.tcl > $(FLOW_OUT)/layout.log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/layout.log | tail -20; exit 1; }
+endif
+
+# Release 1.1 to its final database, then release 1.2 from it.
+functional-eco:
+	$(MAKE) ECO=0 final
+	$(MAKE) ECO=0 eco-source
+	$(MAKE) ECO=1 final
 
 $(eval $(call stamp,gds,$(FLOW_OUT)/final.def flow/gds.py,$(PLATFORM_DIR)))
 $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
@@ -102,7 +159,6 @@ final: $(FLOW_OUT)/final.gds
 # Timing views are written one corner a session; the abstract comes with the slow one.
 # The hand-off constraints are the project's with the mean clock arrivals of each mode and
 # corner written as numbers, and the pin table of the integration notes is rewritten.
-VIEWS_OUT := build/views
 export VIEWS_OUT
 HANDOFF_TIMING := --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
   --netlist $(FLOW_OUT)/final.v --spef $(FLOW_OUT)/final.spef --platform $(PLATFORM_DIR) \
@@ -142,7 +198,6 @@ equiv: $(FLOW_OUT)/final.v
 
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS
 # The routed netlist: a shift through every chain, and the control outputs after reset.
-CHECKS_OUT := build/checks
 SIM_CELLS := $(CHECKS_OUT)/cells.v
 SRAM_MODELS := tb/models/sram_activity_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_64x28.sv
 
@@ -173,6 +228,16 @@ port-timing: $(VIEWS_OUT)/$(TOP).lef
 	  grep -q "^PORT_DONE $$corner" $(CHECKS_OUT)/port_timing_$$corner.log || { echo "port timing at $$corner ended early"; exit 1; }; \
 	  grep "^PORT_SLACK" $(CHECKS_OUT)/port_timing_$$corner.log; \
 	done
+
+# LOOKUP PATHS
+# Worst func setup slack at the slow corner of each parser's lookup paths, the part of
+# the layout that release 1.2 changes.
+lookup-slack: $(FLOW_OUT)/final.gds
+	@mkdir -p $(CHECKS_OUT)
+	CORNER=slow NETLIST=$(FLOW_OUT)/final.v SPEF=$(FLOW_OUT)/final.spef SDC=constraints/func.sdc \
+	  $(PINNED) sta -no_init -exit -threads 2 scripts/lookup_slack.tcl > $(CHECKS_OUT)/lookup_slack.log 2>&1 || { tail -5 $(CHECKS_OUT)/lookup_slack.log; exit 1; }
+	@grep -q "^LOOKUP_DONE" $(CHECKS_OUT)/lookup_slack.log || { echo "lookup slack ended early"; exit 1; }
+	@grep "^LOOKUP_" $(CHECKS_OUT)/lookup_slack.log
 
 # HOLD BUFFERS
 # The routed layout's hold buffers by the class of path that they pad.
@@ -234,21 +299,27 @@ check-outline: $(FLOW_OUT)/final.gds
 check-physical: check-gray check-clocks check-slvt check-outline
 
 # SIGN-OFF
-# The level from a clean build to GDS and its views, the project's own checks, then one
-# whole run of the sign-off command, which records its figures. It runs outside CI.
-# Every step runs even when one before it fails, and the target fails if any did.
+# Both releases from a clean build to GDS and their views, the project's own checks on
+# each layout, then one whole run of the sign-off command for each configuration, which
+# records its figures. It runs outside CI. Every step runs even when one before it fails,
+# and the target fails if any did.
 OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views
+ECO_OWN_CHECKS := equiv scan-shift reset-x check-physical check-views hold-buffers
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views
 	@mkdir -p build/logs
 	$(MAKE) -k $(OWN_CHECKS) > build/logs/own_checks.log 2>&1; echo $$? > build/logs/own_checks.status
 	signoff run signoff/$(TOP).toml --record; echo $$? > build/logs/signoff.status
-	@echo "own checks exit $$(cat build/logs/own_checks.status), see build/logs/own_checks.log"
-	@test "$$(cat build/logs/own_checks.status)" = 0 && test "$$(cat build/logs/signoff.status)" = 0
+	$(MAKE) functional-eco > build/logs/functional_eco.log 2>&1; echo $$? > build/logs/functional_eco.status
+	$(MAKE) ECO=1 views > build/logs/eco_views.log 2>&1; echo $$? > build/logs/eco_views.status
+	$(MAKE) ECO=1 -k $(ECO_OWN_CHECKS) > build/logs/eco_own_checks.log 2>&1; echo $$? > build/logs/eco_own_checks.status
+	signoff run signoff/$(TOP)_eco.toml --record; echo $$? > build/logs/eco_signoff.status
+	@for step in own_checks signoff functional_eco eco_views eco_own_checks eco_signoff; do echo "$$step exit $$(cat build/logs/$$step.status)"; done
+	@for step in own_checks signoff functional_eco eco_views eco_own_checks eco_signoff; do test "$$(cat build/logs/$$step.status)" = 0 || exit 1; done
 
 model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf $(SYNTH_OUT) $(FLOW_OUT) $(STAMPS)
+	rm -rf build/synth build/flow build/stamps $(ECO_OUT)
