@@ -1,1 +1,2 @@
+rtl.patch
 bench.patch
