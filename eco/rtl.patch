@@ -1,5 +1,5 @@
 diff --git a/rtl/envelope_parser.sv b/rtl/envelope_parser.sv
-index 4fc068b..111aa00 100644
+index 4fc068b..ddb1022 100644
 --- a/rtl/envelope_parser.sv
 +++ b/rtl/envelope_parser.sv
 @@ -29,7 +29,8 @@ module envelope_parser
@@ -62,39 +62,55 @@ index 4fc068b..111aa00 100644
      end
    end
  
-@@ -410,6 +400,31 @@ module envelope_parser
+@@ -410,6 +400,47 @@ module envelope_parser
    logic                    envelope_ours_q;
    logic [CONTEXT_BITS-1:0] envelope_context_q;
    logic                    loss_open_q;    // a loss-open marker went out and nothing has closed it
 +  logic                    duplicate_q;
 +
 +  // Two enabled contexts with one tag are a configuration error: the lowest index takes
-+  // the envelope, and the match is reported to the register block.
++  // the envelope, and the match is reported to the register block. Both are found by a
++  // tree of pairs, six levels deep, because a loop over the contexts maps to a chain of
++  // 63 gates that does not fit the cycle once placed.
++  localparam int LEAVES = 2 ** CONTEXT_BITS;
++
++  logic [LEAVES-1:0]       tree_any [CONTEXT_BITS+1];
++  logic [LEAVES-1:0]       tree_multiple [CONTEXT_BITS+1];
++  logic [CONTEXT_BITS-1:0] tree_index [CONTEXT_BITS+1][LEAVES];
 +  logic [CONTEXT_BITS-1:0] lowest_hit;
-+  logic                    hit_below;
 +  logic                    hit_multiple;
 +
 +  always_comb begin
-+    lowest_hit = '0;
-+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
-+      if (check_enabled_hit_q[i]) begin
-+        lowest_hit = CONTEXT_BITS'(i);
++    tree_any[0] = LEAVES'(check_enabled_hit_q);
++    tree_multiple[0] = '0;
++    for (int node = 0; node < LEAVES; node++) begin
++      tree_index[0][node] = '0;
++    end
++    for (int level = 1; level <= CONTEXT_BITS; level++) begin
++      tree_any[level] = '0;
++      tree_multiple[level] = '0;
++      for (int node = 0; node < LEAVES; node++) begin
++        tree_index[level][node] = '0;
++      end
++      for (int node = 0; node < (LEAVES >> level); node++) begin
++        tree_any[level][node] = tree_any[level-1][2*node] || tree_any[level-1][2*node+1];
++        tree_multiple[level][node] = tree_multiple[level-1][2*node] || tree_multiple[level-1][2*node+1]
++                                     || (tree_any[level-1][2*node] && tree_any[level-1][2*node+1]);
++        if (tree_any[level-1][2*node]) begin
++          tree_index[level][node] = tree_index[level-1][2*node];
++        end else begin
++          tree_index[level][node] = tree_index[level-1][2*node+1] | CONTEXT_BITS'(1 << (level - 1));
++        end
 +      end
 +    end
 +  end
 +
-+  always_comb begin
-+    hit_below = 1'b0;
-+    hit_multiple = 1'b0;
-+    for (int i = 0; i < CONTEXTS; i++) begin
-+      hit_multiple = hit_multiple || (hit_below && check_enabled_hit_q[i]);
-+      hit_below = hit_below || check_enabled_hit_q[i];
-+    end
-+  end
++  assign lowest_hit = tree_index[CONTEXT_BITS][0];
++  assign hit_multiple = tree_multiple[CONTEXT_BITS][0];
  
    logic                    write_epam;
    logic                    write_loss_open;
-@@ -452,10 +467,12 @@ module envelope_parser
+@@ -452,10 +483,12 @@ module envelope_parser
        envelope_ours_q <= 1'b0;
        envelope_context_q <= '0;
        loss_open_q <= 1'b0;
@@ -108,7 +124,7 @@ index 4fc068b..111aa00 100644
        end
        if (!channel_view_q || write_epam || write_loss_close) begin
          loss_open_q <= 1'b0;
-@@ -465,6 +482,8 @@ module envelope_parser
+@@ -465,6 +498,8 @@ module envelope_parser
      end
    end
  
