@@ -140,7 +140,7 @@ $(eval $(call stamp,functional_eco,$(ECO_BASE) build/synth/$(TOP).v $(NETLIST) f
 $(FLOW_OUT)/final.odb: $(STAMPS)/functional_eco.sha
 	@echo "$(ECO_BASE_DEF_SHA256)  $(ECO_BASE)" | sha256sum --check --status || { echo "$(ECO_BASE) is not the release 1.1 layout"; exit 1; }
 	@mkdir -p $(FLOW_OUT)
-	python3 scripts/eco_plan.py --base-netlist build/synth/$(TOP).v --netlist $(NETLIST) --out $(FLOW_OUT) > $(FLOW_OUT)/plan.log 2>&1 || { tail -20 $(FLOW_OUT)/plan.log; exit 1; }
+	python3 scripts/eco_plan.py --base-netlist build/synth/$(TOP).v --netlist $(NETLIST) --platform $(PLATFORM_DIR) --out $(FLOW_OUT) > $(FLOW_OUT)/plan.log 2>&1 || { tail -20 $(FLOW_OUT)/plan.log; exit 1; }
 	ECO_FLOW_OUT=$(FLOW_OUT) $(LAYOUT_STAGE) eco/layout.tcl > $(FLOW_OUT)/layout.log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/layout.log | tail -20; exit 1; }
 endif
 
@@ -256,12 +256,22 @@ check-floorplan: $(FLOW_OUT)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/place.def --config flow/config.mk \
 	  --chains $(FLOW_OUT)/scan_chains_placed.tsv --lef $(CELL_LEFS)
 
-# The layout picture is drawn by KLayout from the routed DEF.
+# The layout picture is drawn by KLayout from the routed DEF. Release 1.2's marks the
+# cells that the ECO added.
+ifneq ($(ECO),1)
 picture: doc/layout.png
 $(eval $(call stamp,picture,$(FLOW_OUT)/final.def flow/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
 doc/layout.png: $(STAMPS)/picture.sha
 	klayout -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
 	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
+else
+picture: doc/layout_release_1_2.png
+$(eval $(call stamp,picture,$(FLOW_OUT)/final.def $(FLOW_OUT)/eco_cells.tsv flow/picture.py eco/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
+doc/layout_release_1_2.png: $(STAMPS)/picture.sha
+	klayout -zz -r eco/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
+	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) -rd cells=$(FLOW_OUT)/eco_cells.tsv \
+	  > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
+endif
 
 # Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
 STAGES := floorplan power place cts route eco tune final
@@ -274,10 +284,12 @@ early: $(FLOW_OUT)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def
 
 # CONTINUOUS INTEGRATION
-# The README's test command: functional sign-off checks, the full flow to the
-# routed database, the floorplan and flow checks, and the early constraint run.
+# The README's test command: functional sign-off checks of both releases, the full
+# flow to the routed database, the floorplan and flow checks, and the early constraint run.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) eco-source
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
 	$(MAKE) final
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
