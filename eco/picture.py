@@ -6,7 +6,7 @@ drawing, image = source.split("# IMAGE\n")
 exec(drawing)
 
 with open(cells) as listing:
-    added = {row["instance"] for row in csv.DictReader(listing, delimiter="\t") if row["change"] == "added"}
+    added = {row["instance"].replace("\\", "") for row in csv.DictReader(listing, delimiter="\t") if row["change"] == "added"}
 if not added:
     raise RuntimeError(f"{cells}: no added cells listed")
 
@@ -15,7 +15,7 @@ eco_layer = layout.layer(pya.LayerInfo(242, 0))
 eco_mark = int(0.6 * um)
 drawn = 0
 for inst in top.each_inst():
-    if str(inst.property(lefdef.instance_property_name)) in added:
+    if str(inst.property(lefdef.instance_property_name)).replace("\\", "") in added:
         top.shapes(eco_layer).insert(inst.bbox().enlarged(eco_mark, eco_mark))
         drawn += 1
 if drawn != len(added):
