@@ -1,0 +1,13 @@
+deliberate test bug: a pair split between contexts 0 to 31 and 32 to 63 is not seen as a duplicate
+
+--- a/build/eco/src/rtl/envelope_parser.sv
++++ b/build/eco/src/rtl/envelope_parser.sv
+@@ -429,7 +429,7 @@
+       for (int node = 0; node < (LEAVES >> level); node++) begin
+         tree_any[level][node] = tree_any[level-1][2*node] || tree_any[level-1][2*node+1];
+         tree_multiple[level][node] = tree_multiple[level-1][2*node] || tree_multiple[level-1][2*node+1]
+-                                     || (tree_any[level-1][2*node] && tree_any[level-1][2*node+1]);
++                                     || (level < CONTEXT_BITS && tree_any[level-1][2*node] && tree_any[level-1][2*node+1]);
+         if (tree_any[level-1][2*node]) begin
+           tree_index[level][node] = tree_index[level-1][2*node];
+         end else begin
