@@ -43,7 +43,7 @@ export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing lookup-slack eco-source functional-eco signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing lookup-slack eco-source functional-eco check-eco signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -149,6 +149,12 @@ functional-eco:
 	$(MAKE) ECO=0 final
 	$(MAKE) ECO=0 eco-source
 	$(MAKE) ECO=1 final
+
+# The ECO's own figures: no start cell moved, cells added within twice the estimate,
+# no router violation or antenna fault, and no negative slack in either mode.
+ECO_MAX_ADDED := 1700
+check-eco:
+	python3 scripts/check_eco.py --summary $(ECO_OUT)/flow/eco_summary.txt --max-added $(ECO_MAX_ADDED)
 
 $(eval $(call stamp,gds,$(FLOW_OUT)/final.def flow/gds.py,$(PLATFORM_DIR)))
 $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
@@ -285,7 +291,8 @@ early: $(FLOW_OUT)/place.odb
 
 # CONTINUOUS INTEGRATION
 # The README's test command: functional sign-off checks of both releases, the full
-# flow to the routed database, the floorplan and flow checks, and the early constraint run.
+# flow to the routed database, the floorplan and flow checks, the early constraint run,
+# and release 1.2: the ECO stage, its figures and its equivalence with the patched RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) eco-source
@@ -295,6 +302,9 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
+	$(MAKE) functional-eco
+	$(MAKE) check-eco
+	$(MAKE) ECO=1 equiv
 
 # PHYSICAL TARGETS
 # Gray buses, clock trees, SLVT share, utilization and outline of the routed layout,
@@ -316,7 +326,7 @@ check-physical: check-gray check-clocks check-slvt check-outline
 # records its figures. It runs outside CI. Every step runs even when one before it fails,
 # and the target fails if any did.
 OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views
-ECO_OWN_CHECKS := equiv scan-shift reset-x check-physical check-views hold-buffers
+ECO_OWN_CHECKS := check-eco equiv scan-shift reset-x check-physical check-views hold-buffers
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views
