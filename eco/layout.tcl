@@ -642,6 +642,44 @@ foreach name [lsort [dict keys $flops]] {
   dict lappend chain_added $chain $name
 }
 
+# SCAN ENABLES OF THE NEW FLOPS
+# A scan enable is constant in both modes, so repair leaves its slew alone. The new
+# flops on each start enable net take it through buffers of their own, at most 16 to a
+# buffer and grouped from west to east, so that the start net gains one load a buffer.
+set enable_loads 16
+set enable_groups {}
+foreach name [lsort [dict keys $flops]] {
+  set inst [dict get $new_cells $name]
+  dict lappend enable_groups [[[$inst findITerm SE] getNet] getName] [list [lindex [inst_center $inst] 0] $inst]
+}
+set enable_buffers 0
+dict for {net_name members} $enable_groups {
+  set net [$block findNet $net_name]
+  set members [lsort -real -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first $enable_loads} {
+    set group [lmap member [lrange $members $first [expr {$first + $enable_loads - 1}]] { lindex $member 1 }]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_scan_enable$enable_buffers]
+    set branch [odb::dbNet_create $block eco_scan_enable${enable_buffers}_out]
+    set x 0.0
+    set y 0.0
+    foreach inst $group {
+      set iterm [$inst findITerm SE]
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [inst_center $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    dict set new_cells "scan enable $enable_buffers" $buffer
+    incr enable_buffers
+  }
+}
+puts "eco: $enable_buffers scan enable buffers for the new flops on [dict size $enable_groups] start enable nets"
+
 check_chains $chains
 set report [open $out/scan_chains.tsv w]
 puts $report "chain\tclock\tposition\tinstance"
