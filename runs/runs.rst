@@ -153,3 +153,30 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 13,713 routed; 75,069 logic cells and 748 spares
      - ``release_1_1_signoff.rst``
+   * - Release 1.2 ECO on the release 1.1 database, encode written as loops (trial)
+     - detailed route
+     - -80.5 (into envelope_context_q and duplicate_q)
+     - not read
+     - +14.6
+     - not read
+     - 0
+     - not read; 964 cells added, 169 removed
+     - ``release_1_2_eco.rst``
+   * - Release 1.2 ECO, encode as trees, before scan enable buffers (commit 4b4ad10)
+     - detailed route and sign-off (stopped)
+     - +26.5
+     - 0
+     - +15.9
+     - not read
+     - 0; sign-off slew on 48 SE pins of new flops
+     - 964 cells added, 169 removed, 75,864 logic cells
+     - ``release_1_2_eco.rst``
+   * - Release 1.2 ECO, commit 4c464f2, clean clone
+     - detailed route and sign-off
+     - +29.4 (sign-off +37.3)
+     - 0
+     - +15.8 (sign-off +12.3)
+     - 0 (one gcell edge one track over adjusted capacity, with free tracks)
+     - 0
+     - 13,743 routed; 75,888 logic cells and 748 spares; 988 added, 169 removed
+     - ``release_1_2_eco.rst``

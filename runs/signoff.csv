@@ -15,3 +15,19 @@ grayling_mcrs,setup_slack_ns,0.037292
 grayling_mcrs,synth_cells,65219
 grayling_mcrs,timed_endpoints,112358
 grayling_mcrs,wire_length_um,761546
+grayling_mcrs_eco,bench_cycles,14408
+grayling_mcrs_eco,bench_goodput_pct,100
+grayling_mcrs_eco,bench_latency_ns,17.459
+grayling_mcrs_eco,cell_area_um2,13818.9
+grayling_mcrs_eco,core_area_um2,44587
+grayling_mcrs_eco,die_area_um2,46540.7
+grayling_mcrs_eco,excepted_endpoints,360
+grayling_mcrs_eco,exceptions,41
+grayling_mcrs_eco,hold_slack_ns,0.01231
+grayling_mcrs_eco,max_delays_ns,0.5
+grayling_mcrs_eco,period_ns,0.7111
+grayling_mcrs_eco,power_mw,116.79
+grayling_mcrs_eco,setup_slack_ns,0.037324
+grayling_mcrs_eco,synth_cells,65579
+grayling_mcrs_eco,timed_endpoints,112948
+grayling_mcrs_eco,wire_length_um,771327

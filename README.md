@@ -7,9 +7,22 @@ frames of each LLID in order, out on a 128-bit valid/ready stream. It is one fla
 level, `grayling_mcrs`, in ASAP7 at a core clock of 1406.25 MHz, with 14 SRAM macros.
 The specification, interface, review table and integration notes are in `doc/`.
 
-![Routed layout: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange, signal pins in red on the south edge](doc/layout.png)
+![Release 1.2 routed layout: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange, signal pins in red on the south edge, and in magenta the cells that the release 1.2 ECO added](doc/layout_release_1_2.png)
 
 ## Status
+
+**Release 1.2 is commit `4c464f2`.** It is the release 1.1 routed database with one
+functional change made as an ECO: an envelope whose LLID matches two enabled contexts
+goes to the lower index, and software sees the duplicate in a new register.
+`make signoff`, run as one piece in a clean clone of that commit (144 minutes),
+rebuilt release 1.1 (its final DEF matched the recorded checksum, and its whole run
+gave SIGNOFF PASS again, 27 passed), built release 1.2 on it with every own check of
+both layouts passing, and ran one whole `signoff run signoff/grayling_mcrs_eco.toml`,
+which gave **SIGNOFF PASS** (29 passed, run record Release 1.2 ECO). `signoff run signoff/grayling_mcrs_eco.toml --release` on the same build had not
+ended when this status was written, so its verdict is still open.
+The lock check had nothing to compare in the clone; `signoff lock` in the working
+checkout passed. Figures that rest on the SRAMs' typical-only views (timing through
+them, power and IR drop) are estimates.
 
 **Release 1.1 is commit `54d45e7`, signed off** in the modes func and shift at the
 SS, TT and FF corners. `make signoff`, run as one piece in a clean clone of that
@@ -39,6 +52,44 @@ release run (run record Release 1.1 sign-off, section Checks added after the rel
 
 Release 1.0 (commit `99903a5`, 48 contexts) stays buildable: `git checkout 99903a5`
 and `make signoff` rebuild it as its run record Release sign-off describes.
+
+### What changed from release 1.1, and why
+
+A review of release 1.1 found that the parsers send an envelope whose LLID matches two
+enabled contexts to the context whose index is the bitwise OR of theirs. That can be a
+third, enabled context, so a frame of one link leaves with a good FCS as a frame of
+another, or an index past the last context, whose envelopes vanish without a count
+(rows 30 and 31 of the design review table; the review of the release 1.2 plan added
+rows 32 to 36).
+
+- **Rule**: the lowest matching index takes the envelope on both channels, and the
+  higher context gets no entry; a frame that it has open is dropped when software
+  disables it. Each parser sets its own sticky bit of DUPLICATE_LLID (0x008, write one
+  to clear). The specification, section Duplicate LLIDs, and the interface document,
+  sections Registers and Where requests meet, give the rule and what releases 1.0 and
+  1.1 do.
+- **Patch, not a new layout**: `rtl/`, `tb/`, `model/`, `tests/`, `flow/` and the
+  release configuration keep their release 1.1 content, so make still rebuilds and
+  judges release 1.1. The RTL and test changes are `eco/rtl.patch` and
+  `eco/bench.patch`, which `make eco-source` applies to a copy in `build/eco/src`.
+- **RTL**: the check stage registers the 63 enabled match lines in place of the 6-bit
+  OR index, and the lowest-index encode and the duplicate test, trees of pairs six
+  levels deep, take the cycle before envelope_context_q, so the parser keeps its
+  latency.
+- **Bench**: a twelfth run, `duplicate_llid`, written from the specification, fails on
+  the release 1.1 RTL (a frame of LLID A leaves as LLID 049f) and passes on the patch.
+- **ECO stage**: `make functional-eco` checks the release 1.1 final DEF against its
+  recorded SHA-256, synthesizes the patched copy with the release script, copies the
+  changed registers' cones into the database, places the new cells with every start
+  cell locked, clocks each new scan flop from an ungated core leaf whose driver chain
+  it checks, stitches it into the nearest core chain, repairs only new cells and nets,
+  routes the changed nets and puts fill back (`eco/layout.tcl`, `scripts/eco_plan.py`).
+  The 68 spare groups are untouched for a later metal-only change.
+- **Sign-off**: `signoff/grayling_mcrs_eco.toml` includes the same locked limits, takes
+  the patched copy's RTL, bench and netlist, holds ports, pins, pin order, outline,
+  placement and clock tree to the release 1.1 DEF with each exception named, and adds
+  goals (no start cell moved, at most 1,700 cells added) and six planted faults in the
+  new logic that the bench must catch.
 
 ### What changed from release 1.0, and why
 
@@ -70,33 +121,40 @@ to 29.
 
 ### Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Testbench, eleven runs, RTL and netlists | all pass | 11 of 11, gate-level 22 of 22 items | whole sign-off run (bench, gatesim) |
-| Coverage, lines and branches | 90% | 99.3%, 99.0% | whole sign-off run |
-| Mutants caught, all and control | 85%, 70% | 28 of 30, 17 of 20; 28 of 30, 19 of 20 with the tests of `a8cfb44` | whole sign-off run; CI on `df736f8` |
-| Goodput of the sustained workload | 100% | 100% | whole sign-off run (bench run `workload`) |
-| Frame latency, pins to first word | 24.8 ns | 17.5 ns | whole sign-off run (bench run `workload`) |
-| ppm and skew: slips, order, deskew high-water | none, all, 248 of 256 | 0, 256 of 256, 238 | whole sign-off run (bench run `ppm_skew`, its RUN SUMMARY line) |
-| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 75,069 routed logic cells and 748 spares (sign-off placed_cells 75,817), 65,219 synthesized | `make check-outline`, whole sign-off run |
-| Setup slack, all modes and corners | 0 ps | +37.3 ps (func, SS; estimate) | whole sign-off run |
-| Hold slack, all modes and corners | 0 ps | +12.6 ps (shift, FF; estimate) | whole sign-off run |
-| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 162.3 ps, 27.2 ps | `make check-gray`, in the Gray-bus table |
-| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 26.8, 2.4, 2.7 ps | `make check-clocks` |
-| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 358.7, 183.0, 162.8 ps (SS) | `make check-clocks` |
-| scan_clk in shift, insertion and skew | 380 ps, 60 ps | 368.8 ps, 35.7 ps (SS); 220.1 ps, 28.1 ps (FF) | `make check-clocks` |
-| SLVT share of logic cells | 28% | 6.03% | `make check-slvt` |
-| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, 47,200 um2 | 61.57%, 2.0000, 46,541 um2 | `make check-outline` |
-| Static IR drop per rail | 3% | 1.96% VDD, 1.52% VSS (estimate) | whole sign-off run |
-| Power | none | 116.5 mW (estimate) | whole sign-off run |
-| Routing layers | M1 to M7, M8 and M9 for power | as limited | whole sign-off run (routing) |
-| DRC | 0 | 0 router markers, 0 sign-off violations | `make check-flow`, whole sign-off run |
-| Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points, spare flops left out by name | `make equiv` |
-| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass (six of 3,408 or 3,409 core flops, one of 671 per rx domain), 68 spare flops counted apart | `make scan-shift` |
-| Control outputs after reset | never unknown | pass | `make reset-x` |
-| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | same endpoints and slacks; 75 and 110 unconstrained endpoints, all named or blocked by constants; pins in order; FF view at most 0.75 of SS on every delay arc and clock check (worst 0.671, after the release, run record Release 1.1 sign-off); chip-level trial routes 393 of 393 signal pins, 0 markers | `make check-views` |
-| Spare cells | about 1% of logic cells | 68 groups, 748 cells (1.0%) | `make check-outline`, final stage |
-| Hold buffers | none | 2,179, of which 895 on scan hops | `make hold-buffers` (same layout, clean clone) |
+Release 1.2 figures come from that clean-clone `make signoff` of commit `4c464f2` (its release 1.2 half) unless a row names another run; release 1.1
+figures from the clean-clone `make signoff` of commit `54d45e7` and the runs named in
+its record.
+
+| Target | Limit | Release 1.2 (commit `4c464f2`) | Release 1.1 (commit `54d45e7`) | Run |
+|---|---|---|---|---|
+| Testbench runs, RTL and netlists | all pass | 12 of 12, gate-level 24 of 24 items | 11 of 11, gate-level 22 of 22 items | whole sign-off run (bench, gatesim) |
+| Coverage, lines and branches | 90% | 99.6%, 99.2% | 99.3%, 99.0% | whole sign-off run |
+| Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 (19 of 20 with the tests of `a8cfb44`) | whole sign-off run |
+| Planted faults in the new logic | all caught | 6 of 6 | none planted | whole sign-off run (faults) |
+| Goodput of the sustained workload | 100% | 100% | 100% | bench run `workload` |
+| Frame latency, pins to first word | 24.8 ns | 17.5 ns | 17.5 ns | bench run `workload` |
+| ppm and skew: slips, order, deskew high-water | none, all, 248 of 256 | 0, 256 of 256, 238 | 0, 256 of 256, 238 | bench run `ppm_skew`, its RUN SUMMARY line |
+| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 75,888 routed logic cells and 748 spares (placed_cells 76,636), 65,579 synthesized | 75,069 and 748 spares (75,817), 65,219 synthesized | `make check-outline`, whole sign-off run |
+| ECO: start cells moved, cells added | 0, at most 1,700 (twice the estimate of 850) | 0, 988 (169 removed, 0 resized, 1,603 nets routed again) | not an ECO | `make check-eco`, whole sign-off run (frozen, goals) |
+| Setup slack, all modes and corners | 0 ps | +37.3 ps (func, SS; estimate) | +37.3 ps (func, SS; estimate) | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +12.3 ps (shift, FF; estimate) | +12.6 ps (shift, FF; estimate) | whole sign-off run |
+| Lookup paths, func SS, match to check and check to entry | 0 ps | +180.4 / +209.2 and +38.3 / +44.9 ps | +140.0 / +133.4 and +378.1 / +448.1 ps | `make lookup-slack` |
+| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 162.3 ps, 27.2 ps | 162.3 ps, 27.2 ps | `make check-gray` |
+| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 26.7, 2.4, 2.7 ps | 26.8, 2.4, 2.7 ps | `make check-clocks` |
+| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 358.7, 183.0, 162.8 ps (SS) | 358.7, 183.0, 162.8 ps (SS) | `make check-clocks` |
+| scan_clk in shift, insertion and skew | 380 ps, 60 ps | 368.8 ps, 35.8 ps (SS); 221.4 ps, 29.3 ps (FF) | 368.8 ps, 35.7 ps (SS); 220.1 ps, 28.1 ps (FF) | `make check-clocks` |
+| SLVT share of logic cells | 28% | 6.03% | 6.03% | `make check-slvt` |
+| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, 47,200 um2 | 61.81%, 2.0000, 46,541 um2 | 61.57%, 2.0000, 46,541 um2 | `make check-outline` |
+| Static IR drop per rail | 3% | 1.96% VDD, 1.52% VSS (estimate) | 1.96% VDD, 1.52% VSS (estimate) | whole sign-off run |
+| Power | none | 116.8 mW (estimate) | 116.5 mW (estimate) | whole sign-off run |
+| Routing layers | M1 to M7, M8 and M9 for power | as limited | as limited | whole sign-off run (routing) |
+| DRC | 0 | 0 router markers, 0 sign-off violations | 0 router markers, 0 sign-off violations | ECO stage, whole sign-off run |
+| Equivalence of the routed netlist with the RTL | proved | proved against the patched RTL, 1,991 points | proved, 1,991 points, spare flops left out by name | `make equiv` (`ECO=1` for release 1.2) |
+| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass; core chains of 3,429, 3,506, 3,408 and 3,409 flops, two of 671; 68 spare flops apart | 8 pass (six of 3,408 or 3,409, two of 671) | `make scan-shift` |
+| Control outputs after reset | never unknown | pass | pass | `make reset-x` |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 75 and 112 unconstrained endpoints, all named or blocked by constants; LEF identical to release 1.1's; FF view at most 0.668 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 110; worst ratio 0.671; 393 of 393 | `make check-views` |
+| Spare cells | about 1% of logic cells | 68 groups, 748 cells, all unused | 68 groups, 748 cells (1.0%) | `make check-outline`, final stage |
+| Hold buffers | none | 2,183, of which 899 on scan hops | 2,179, of which 895 on scan hops | `make hold-buffers` |
 
 Closed: the specification and interface document, the review table, the protocol
 models (`make model`, outside CI), the full-size RTL at 63 contexts and its freeze,
@@ -104,7 +162,11 @@ the self-checking testbench with eleven runs, constraints for both modes with a
 reason for each exception and every endpoint timed or named, the flow from synthesis
 to a routed, filled GDS at the specification's outline with spare groups, the hand-off
 views with constraints that stand alone and an abstract whose pins a chip-level router
-reaches, the project's own checks and the whole sign-off run.
+reaches, the project's own checks and the whole sign-off run. For release 1.2: the
+specification and interface document of the lowest-index rule and DUPLICATE_LLID, the
+review rows 30 to 36, the patch set with its twelfth bench run, the ECO stage on the
+release 1.1 database with every start cell in place, and its own sign-off
+configuration with a frozen table, goals and planted faults.
 
 Open, listed in `signoff/pending`:
 
@@ -114,6 +176,8 @@ Open, listed in `signoff/pending`:
   counter's increment ignoring the first edge of a reset (argued from the RTL, not
   proved) (`mutant_survivors`). The two control mutants that survived at 63 contexts
   are caught by better tests since commit `a8cfb44`, which came after the release run.
+  On the release 1.2 copy the same three survive; a fourth, new there, is caught by the
+  `duplicate_llid` run since commit `d0ad151`.
 
 Misses and weaknesses, not failures of a check:
 
@@ -126,9 +190,17 @@ Misses and weaknesses, not failures of a check:
   near the early end of the core tree's window (28.1 ps of skew, against 60).
 - At 63 contexts scan_clk insertion at SS is 368.8 ps and core_clk's 358.7 ps, 11 and
   21 ps inside the 380 ps limit.
-- Two enabled contexts with one LLID get the OR of their indexes, which can name
-  another or a missing context. The specification and interface document said the
-  lower index wins; they now describe what the RTL does. The bench does not test it.
+- Release 1.2: a DUPLICATE_LLID set meeting a write-one clear in the same cycle
+  (the set wins) cannot be aimed at from the ports and is not tested; a planted fault
+  that lets the clear win was not caught by the bench. The flag's latency after a
+  header is not checked, and the staged-enable case brackets the switching EPAM by
+  about 500 and 100 quanta only.
+- Release 1.2: the ECO plan finds the changed registers by simulating both netlists'
+  cones on random words, not by proof; `make ECO=1 equiv` and the sign-off equivalence
+  are what prove the result. The ECO's chains 0 and 1 are 21 and 97 flops longer
+  (3,429 and 3,506 against 3,408 or 3,409), and 22 clock leaves are no longer one run
+  each in their chain. The mutant draw lands in no line of the new logic; the six
+  planted faults stand in for it.
 - At a count of 64 the testbench's register-map probe at 0x140 would hit a context
   register, and nothing in the RTL stops a count above 64 (MAX_CONTEXTS is unused).
 - The reference model's timer for a channel that joins alone restarts differently
@@ -156,17 +228,29 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lock, design, bench, coverage and mutants checks of the sign-off command,
-builds the flow at full size to the routed database and its GDS, proves the routed
-netlist equal to the RTL, checks the floorplan and scan targets, and fails on an
+and the lock, design and bench checks of the release 1.2 configuration on the patched
+copy. It builds the flow at full size to the routed database and its GDS, proves the
+routed netlist equal to the RTL, checks the floorplan and scan targets, and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open
 supply pin, an unrouted net, a router DRC marker or negative slack that
-`signoff/pending` does not list. Last, it runs the early constraint check on the
-placed design.
+`signoff/pending` does not list, and runs the early constraint check on the placed
+design. Last, it builds release 1.2 on that database (`make functional-eco`, about 5
+minutes), holds its figures to the ECO's targets (`make check-eco`: no start cell
+moved, cells added within 1,700, no router violation or antenna fault, no negative
+slack) and proves its netlist equal to the patched RTL (`make ECO=1 equiv`). Coverage
+and mutants of the patched copy, its planted faults, its own physical checks and its
+whole sign-off run are left to `make signoff`.
 
-`make signoff` rebuilds the level from a clean build to GDS and views, runs the
+`make signoff` rebuilds release 1.1 from a clean build to GDS and views, runs the
 project's own checks (`check-floorplan`, `check-flow`, `equiv`, `scan-shift`,
-`reset-x`, `check-physical`, `check-views`) and one whole sign-off run. It runs
-outside CI and takes about 75 minutes and 36 GB. Other targets: `make final` (GDS),
+`reset-x`, `check-physical`, `check-views`) and one whole sign-off run of
+`signoff/grayling_mcrs.toml`; then it builds release 1.2 on that database, its views,
+its own checks (`check-eco`, `equiv`, `scan-shift`, `reset-x`, `check-physical`,
+`check-views`, `hold-buffers`) and one whole run of `signoff/grayling_mcrs_eco.toml`.
+It runs outside CI and takes about 145 minutes and 36 GB. With `ECO=1` every target
+works on release 1.2's folders under `build/eco` (for example `make ECO=1 views`,
+`make ECO=1 picture`, `make ECO=1 port-timing`); `make lookup-slack` reports the
+parsers' lookup paths. Other targets: `make final` (GDS),
 `make views` (LEF, Liberty per corner, netlist, SPEF, hand-off SDC per mode and
 corner in `build/views`), `make hold-buffers`, `make port-timing`, `make picture`,
 `make model` (the Murphi models; needs the `rumur` package).
@@ -199,8 +283,9 @@ OpenROAD-flow-scripts.
 | `tests/cases/` | generated test inputs |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | layout stages and their settings |
+| `eco/` | release 1.2: RTL and test patches, ECO stage, settings, picture, planted faults |
 | `tools/` | tool commands, synthesis script, versions |
 | `scripts/` | project checks: flow, floorplan, physical targets, scan |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of both releases, locked limits, pending items |
 | `runs/` | run table and records |
 | `doc/` | specification and notes |
