@@ -154,8 +154,15 @@ in the clone; ``signoff lock`` in the working checkout passed.
 Release run
 -----------
 
-``signoff run signoff/grayling_mcrs_eco.toml --release`` on the same build had not
-ended when this record was written.
+In the same clone and on the same build, ``signoff run signoff/grayling_mcrs_eco.toml
+--release --out build/signoff/release_eco`` took 50 minutes and compared the
+recorded figures::
+
+    PASS  faults       6 of 6 items passed, 217 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS grayling_mcrs_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+No listed item kept the release open. Commit 4c464f2 is release 1.2.
 
 Figures
 -------

@@ -18,8 +18,9 @@ goes to the lower index, and software sees the duplicate in a new register.
 rebuilt release 1.1 (its final DEF matched the recorded checksum, and its whole run
 gave SIGNOFF PASS again, 27 passed), built release 1.2 on it with every own check of
 both layouts passing, and ran one whole `signoff run signoff/grayling_mcrs_eco.toml`,
-which gave **SIGNOFF PASS** (29 passed, run record Release 1.2 ECO). `signoff run signoff/grayling_mcrs_eco.toml --release` on the same build had not
-ended when this status was written, so its verdict is still open.
+which gave **SIGNOFF PASS** (29 passed, run record Release 1.2 ECO). `signoff run signoff/grayling_mcrs_eco.toml --release` on the same build
+also gave **SIGNOFF PASS** (30 passed, nothing open, 50 minutes). Release 1.2 is
+signed off.
 The lock check had nothing to compare in the clone; `signoff lock` in the working
 checkout passed. Figures that rest on the SRAMs' typical-only views (timing through
 them, power and IR drop) are estimates.
