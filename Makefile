@@ -2,7 +2,6 @@ TOP := grayling_mcrs
 
 include tools/tools.mk
 include flow/config.mk
-include eco/config.mk
 include tools/equiv.mk
 include tools/simulate.mk
 
@@ -14,21 +13,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # OUTPUT FOLDERS
-# ECO=1 turns every target below to release 1.2, the functional ECO of the release 1.1
-# layout, whose patched sources make eco-source copies to build/eco/src.
-ECO_OUT := build/eco
-ECO_SOURCE := $(ECO_OUT)/src
-ifeq ($(ECO),1)
-DESIGN_JSON := $(ECO_OUT)/design.json
-SYNTH_OUT := $(ECO_OUT)/synth
-FLOW_OUT := $(ECO_OUT)/flow
-STAMPS := $(ECO_OUT)/stamps
-VIEWS_OUT := $(ECO_OUT)/views
-CHECKS_OUT := $(ECO_OUT)/checks
-EQUIV_OUT := $(ECO_OUT)/equiv
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: run make eco-source first))
-else
 DESIGN_JSON := design.json
 SYNTH_OUT := build/synth
 FLOW_OUT := build/flow
@@ -36,14 +20,13 @@ STAMPS := build/stamps
 VIEWS_OUT := build/views
 CHECKS_OUT := build/checks
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-endif
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing lookup-slack eco-source functional-eco check-eco signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing lookup-slack signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -66,7 +49,6 @@ synth: $(SYNTH_OUT)/$(TOP).v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own, with a DEF beside it.
-# Release 1.2 has a single stage of its own, further below.
 define layout_stage
 	@mkdir -p $(FLOW_OUT)
 	$(LAYOUT_STAGE) flow/$(1).tcl > $(FLOW_OUT)/$(1).log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/$(1).log | tail -20; exit 1; }
@@ -75,7 +57,6 @@ endef
 # The DEF is written with the database.
 $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb ;
 
-ifneq ($(ECO),1)
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
 $(eval $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_SHARE) $(CORE_MARGIN) $(MACRO_CHANNEL)))
 $(FLOW_OUT)/floorplan.odb: $(STAMPS)/floorplan.sha
@@ -116,45 +97,6 @@ tune: $(FLOW_OUT)/threshold_swaps.tsv
 $(eval $(call stamp,final,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/threshold_swaps.tsv flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(SPARE_GROUPS)))
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sha
 	$(call layout_stage,final)
-endif
-
-# RELEASE 1.2
-# The frozen sources are copied and the patch set applied; the copy has a design
-# description of its own, with its paths from the project root.
-ECO_FROZEN := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m model/Makefile tests/cases/*/*))
-$(eval $(call stamp,eco_source,eco/series $(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_design.py,))
-$(ECO_OUT)/design.json: $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r --parents $(ECO_FROZEN) $(ECO_SOURCE)/
-	@echo "copied $(words $(ECO_FROZEN)) release 1.1 files to $(ECO_SOURCE)"
-	for patch in $(ECO_PATCHES); do patch -p1 -F0 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	python3 scripts/eco_design.py --source $(ECO_SOURCE) --out $@
-eco-source: $(ECO_OUT)/design.json
-
-# The functional ECO works on the release 1.1 final database, which it checks by its
-# DEF's checksum, and on the patched copy's synthesized netlist.
-ECO_BASE := build/flow/final.def
-ifeq ($(ECO),1)
-$(eval $(call stamp,functional_eco,$(ECO_BASE) build/synth/$(TOP).v $(NETLIST) flow/common.tcl scripts/eco_plan.py eco/layout.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_VERSION) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SHIFT_HOLD_MARGIN)))
-$(FLOW_OUT)/final.odb: $(STAMPS)/functional_eco.sha
-	@echo "$(ECO_BASE_DEF_SHA256)  $(ECO_BASE)" | sha256sum --check --status || { echo "$(ECO_BASE) is not the release 1.1 layout"; exit 1; }
-	@mkdir -p $(FLOW_OUT)
-	python3 scripts/eco_plan.py --base-netlist build/synth/$(TOP).v --netlist $(NETLIST) --platform $(PLATFORM_DIR) --out $(FLOW_OUT) > $(FLOW_OUT)/plan.log 2>&1 || { tail -20 $(FLOW_OUT)/plan.log; exit 1; }
-	ECO_FLOW_OUT=$(FLOW_OUT) $(LAYOUT_STAGE) eco/layout.tcl > $(FLOW_OUT)/layout.log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/layout.log | tail -20; exit 1; }
-endif
-
-# Release 1.1 to its final database, then release 1.2 from it.
-functional-eco:
-	$(MAKE) ECO=0 final
-	$(MAKE) ECO=0 eco-source
-	$(MAKE) ECO=1 final
-
-# The ECO's own figures: no start cell moved, cells added within twice the estimate,
-# no router violation or antenna fault, and no negative slack in either mode.
-ECO_MAX_ADDED := 1700
-check-eco:
-	python3 scripts/check_eco.py --summary $(ECO_OUT)/flow/eco_summary.txt --max-added $(ECO_MAX_ADDED)
 
 $(eval $(call stamp,gds,$(FLOW_OUT)/final.def flow/gds.py,$(PLATFORM_DIR)))
 $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
@@ -236,8 +178,7 @@ port-timing: $(VIEWS_OUT)/$(TOP).lef
 	done
 
 # LOOKUP PATHS
-# Worst func setup slack at the slow corner of each parser's lookup paths, the part of
-# the layout that release 1.2 changes.
+# Worst func setup slack at the slow corner of each parser's lookup paths.
 lookup-slack: $(FLOW_OUT)/final.gds
 	@mkdir -p $(CHECKS_OUT)
 	CORNER=slow NETLIST=$(FLOW_OUT)/final.v SPEF=$(FLOW_OUT)/final.spef SDC=constraints/func.sdc \
@@ -262,22 +203,12 @@ check-floorplan: $(FLOW_OUT)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/place.def --config flow/config.mk \
 	  --chains $(FLOW_OUT)/scan_chains_placed.tsv --lef $(CELL_LEFS)
 
-# The layout picture is drawn by KLayout from the routed DEF. Release 1.2's marks the
-# cells that the ECO added.
-ifneq ($(ECO),1)
+# The layout picture is drawn by KLayout from the routed DEF.
 picture: doc/layout.png
 $(eval $(call stamp,picture,$(FLOW_OUT)/final.def flow/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
 doc/layout.png: $(STAMPS)/picture.sha
 	klayout -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
 	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
-else
-picture: doc/layout_release_1_2.png
-$(eval $(call stamp,picture,$(FLOW_OUT)/final.def $(FLOW_OUT)/eco_cells.tsv flow/picture.py eco/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
-doc/layout_release_1_2.png: $(STAMPS)/picture.sha
-	klayout -zz -r eco/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
-	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) -rd cells=$(FLOW_OUT)/eco_cells.tsv \
-	  > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
-endif
 
 # Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
 STAGES := floorplan power place cts route eco tune final
@@ -290,21 +221,16 @@ early: $(FLOW_OUT)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def
 
 # CONTINUOUS INTEGRATION
-# The README's test command: functional sign-off checks of both releases, the full
-# flow to the routed database, the floorplan and flow checks, the early constraint run,
-# and release 1.2: the ECO stage, its figures and its equivalence with the patched RTL.
+# The README's test command: the functional sign-off checks, the full flow to the routed
+# database, its equivalence with the RTL, the floorplan and flow checks, and the early
+# constraint run.
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
-	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
-	$(MAKE) functional-eco
-	$(MAKE) check-eco
-	$(MAKE) ECO=1 equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
 
 # PHYSICAL TARGETS
 # Gray buses, clock trees, SLVT share, utilization and outline of the routed layout,
@@ -321,27 +247,21 @@ check-outline: $(FLOW_OUT)/final.gds
 check-physical: check-gray check-clocks check-slvt check-outline
 
 # SIGN-OFF
-# Both releases from a clean build to GDS and their views, the project's own checks on
-# each layout, then one whole run of the sign-off command for each configuration, which
-# records its figures. It runs outside CI. Every step runs even when one before it fails,
-# and the target fails if any did.
-OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views
-ECO_OWN_CHECKS := check-eco equiv scan-shift reset-x check-physical check-views hold-buffers
+# A clean build to GDS and its views, the project's own checks on the layout, then one
+# whole run of the sign-off command, which records its figures. It runs outside CI. Every
+# step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views hold-buffers
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views
 	@mkdir -p build/logs
 	$(MAKE) -k $(OWN_CHECKS) > build/logs/own_checks.log 2>&1; echo $$? > build/logs/own_checks.status
-	signoff run signoff/$(TOP).toml --record; echo $$? > build/logs/signoff.status
-	$(MAKE) functional-eco > build/logs/functional_eco.log 2>&1; echo $$? > build/logs/functional_eco.status
-	$(MAKE) ECO=1 views > build/logs/eco_views.log 2>&1; echo $$? > build/logs/eco_views.status
-	$(MAKE) ECO=1 -k $(ECO_OWN_CHECKS) > build/logs/eco_own_checks.log 2>&1; echo $$? > build/logs/eco_own_checks.status
-	signoff run signoff/$(TOP)_eco.toml --record; echo $$? > build/logs/eco_signoff.status
-	@for step in own_checks signoff functional_eco eco_views eco_own_checks eco_signoff; do echo "$$step exit $$(cat build/logs/$$step.status)"; done
-	@for step in own_checks signoff functional_eco eco_views eco_own_checks eco_signoff; do test "$$(cat build/logs/$$step.status)" = 0 || exit 1; done
+	signoff run $(SIGNOFF_CONFIG) --record; echo $$? > build/logs/signoff.status
+	@for step in own_checks signoff; do echo "$$step exit $$(cat build/logs/$$step.status)"; done
+	@for step in own_checks signoff; do test "$$(cat build/logs/$$step.status)" = 0 || exit 1; done
 
 model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf build/synth build/flow build/stamps $(ECO_OUT)
+	rm -rf build/synth build/flow build/stamps

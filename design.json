@@ -96,7 +96,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=duplicate_llid"
     ]
   },
   "spec": "doc/specification.rst",

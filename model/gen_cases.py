@@ -932,10 +932,11 @@ def config():
     case.read(ref.REG_ID, expect=(ref.ID_VALUE, ref.ID_VALUE), note="ID")
     case.write(ref.REG_ID, 0x12345678)
     case.read(ref.REG_ID, expect=(ref.ID_VALUE, ref.ID_VALUE), note="ID after a write")
-    for address in (0x008, 0x00F, 0x01C, 0x0FF, ref.REG_CTX_TAG + CONTEXTS, 0x13F,
+    case.read(ref.REG_DUPLICATE, expect=(0, 0), note="DUPLICATE_LLID after reset")
+    for address in (0x00F, 0x01C, 0x0FF, ref.REG_CTX_TAG + CONTEXTS, 0x13F,
                     ref.REG_CTX_CONTROL + CONTEXTS, 0x17F, 0x180, 0xFFFF):
         case.status(address, ref.STATUS_NO_REGISTER)
-    case.write(0x008, 1)
+    case.write(0x009, 1)
     case.write(ref.REG_MAX_FRAME, 0xFFFFF800 | 1518)
     case.read(ref.REG_MAX_FRAME, expect=(1518, 1518), note="MAX_FRAME reserved bits")
     case.write(ref.REG_MAX_ENVELOPE, 0xFFFF0000 | 2048)
@@ -1143,9 +1144,237 @@ def shift():
     return case
 
 
+def carry(case, channel, epoch, position, llid, frame=None, into=0):
+    """Places an envelope of the LLID's next quanta that ends 'into' quanta inside 'frame', or all that are left."""
+    length = None if frame is None else frame.start_quantum + into - case.placed.get(llid, 0)
+    return case.envelope(channel, epoch, position, llid, length)
+
+
+def past_last_pair(used):
+    """Two free context indexes whose OR is not a context, the higher one the last context."""
+    high = CONTEXTS - 1
+    for low in range(1, high):
+        if low not in used and low | high >= CONTEXTS:
+            return low, high
+    raise SystemExit("no context pair ORs past the last context at %d contexts" % CONTEXTS)
+
+
+def duplicate_llid():
+    case = Case("duplicate_llid", epochs=18, skew_ps=300_000, lagging=1, first_sequence=0xFFF9, seed=101)
+    if CONTEXTS < 41:
+        raise SystemExit("duplicate_llid needs at least 41 contexts")
+    dropped_other = ref.REG_COUNTERS + 11
+
+    def t0(epoch, position):
+        return case.position_ps(0, epoch, position)
+
+    def t1(epoch, position):
+        return case.position_ps(1, epoch, position)
+
+    def duplicate(value, note):
+        case.read(ref.REG_DUPLICATE, expect=(value, value), note="DUPLICATE_LLID " + note)
+
+    def context_state(index, value, note):
+        case.read(ref.REG_CTX_CONTROL + index, expect=(value, value), note="context %d %s" % (index, note))
+
+    # CONTEXTS
+    # A sits on 1 and 2, whose OR is C's context 3. B sits on a pair whose OR is past the last
+    # context, and F on three contexts from 0. D and E each get a lower duplicate by a staged
+    # enable, and both pairs OR to 14. 8 and 9 hold the LLID field of an idle quantum, which no
+    # header carries.
+    pair_a, third = (1, 2), 3
+    triple_f = (0, 17, 24)
+    staged_d, staged_e = (4, 10), (6, 12)
+    pair_idle = (8, 9)
+    background_contexts = (14, 20, 30, 40)
+    pair_b = past_last_pair({0, 1, 2, 3, 4, 6, 8, 9, 10, 12, 14, 17, 20, 24, 30, 40})
+    a, b, c, d, e, f = (llid_of(index) for index in (pair_a[0], pair_b[0], third, staged_d[1], staged_e[1],
+                                                     triple_f[1]))
+    idle = (ref.IDLE_QUANTUM[0] >> 8) & 0xFFFF
+    background = [llid_of(index) for index in background_contexts]
+    tags = {pair_a[0]: a, pair_a[1]: a, third: c, pair_b[0]: b, pair_b[1]: b, staged_d[1]: d, staged_e[1]: e,
+            pair_idle[0]: idle, pair_idle[1]: idle}
+    tags.update((index, f) for index in triple_f)
+    tags.update(zip(background_contexts, background))
+    case.configure([tags[index] for index in sorted(tags)], indices=sorted(tags))
+    case.write(ref.REG_CTX_TAG + staged_d[0], d)
+    case.write(ref.REG_CTX_TAG + staged_e[0], e)
+
+    # STANDING DUPLICATES
+    # A, B, C and F each hold an open frame from the end of epoch 0 into epoch 1.
+    frames_a = directed(case, a, [150, 300, 200, 180, 220])
+    frames_b = directed(case, b, [120, 500, 90, 300])
+    frames_c = directed(case, c, [400, 250, 300, 160])
+    frames_f = directed(case, f, [260, 340, 120])
+    carry(case, 1, 0, 40, c, frames_c[0], 30)
+    carry(case, 0, 0, 100, a, frames_a[1], 20)
+    carry(case, 0, 0, 200, b, frames_b[1], 30)
+    carry(case, 0, 0, 300, c, frames_c[2], 15)
+    carry(case, 1, 0, 400, a, frames_a[2], 10)
+    carry(case, 1, 0, 500, b, frames_b[2], 5)
+    carry(case, 1, 0, 600, f, frames_f[1], 15)
+    carry(case, 0, 1, 100, c)
+    carry(case, 0, 1, 200, a, frames_a[4], 10)
+    carry(case, 1, 1, 250, b)
+    carry(case, 0, 1, 400, f)
+    carry(case, 1, 1, 400, a)
+
+    case.at(t1(0, 750))
+    context_state(pair_a[0], 3, "takes A, in a frame")
+    context_state(pair_a[1], 7, "holds A, idle")
+    context_state(third, 3, "C in a frame")
+    context_state(pair_b[0], 3, "takes B, in a frame")
+    context_state(pair_b[1], 7, "holds B, idle")
+    context_state(triple_f[0], 3, "takes F, in a frame")
+    context_state(triple_f[1], 7, "holds F, idle")
+    context_state(triple_f[2], 7, "holds F, idle")
+
+    # flag clear by writing one, with no duplicate header under way
+    case.at(t1(1, 600))
+    duplicate(3, "after A, B and F")
+    case.write(ref.REG_DUPLICATE, 0)
+    duplicate(3, "after writing zero")
+    case.write(ref.REG_DUPLICATE, 0xFFFFFFFC)
+    duplicate(3, "after writing reserved bits")
+    case.write(ref.REG_DUPLICATE, 1)
+    duplicate(2, "after clearing bit 0")
+    case.write(ref.REG_DUPLICATE, 2)
+    duplicate(0, "after clearing bit 1")
+
+    # a single match leaves the flag clear, a later duplicate sets it again
+    send(case, 0, 1, 800, c, [100])
+    case.at(t0(1, 950))
+    duplicate(0, "after C alone")
+    send(case, 0, 2, 100, a, [130, 240])
+    case.at(t0(2, 300))
+    duplicate(1, "after A on channel 0")
+
+    # HIGHER CONTEXT DISABLED
+    # A frame of A stays open across the switch, and the disable drops nothing because the
+    # higher context never held A's frames.
+    frames_a += directed(case, a, [170, 400, 380, 150])
+    carry(case, 1, 3, 200, a, frames_a[-3], 20)
+    case.at(t0(3, 500))
+    case.write(ref.REG_CTX_CONTROL + pair_a[1], 0)
+    carry(case, 0, 4, 300, a, frames_a[-2], 25)
+    frames_d = directed(case, d, [200, 150])
+    carry(case, 0, 4, 700, d)
+    case.at(t1(5, 50))
+    case.write(ref.REG_DUPLICATE, 3)
+    carry(case, 0, 5, 400, a)
+    case.at(t0(5, 700))
+    case.read(dropped_other, expect=(0, 0), note="DROPPED_OTHER after the disable of context %d" % pair_a[1])
+    context_state(pair_a[1], 4, "disabled, drained")
+    duplicate(0, "after A alone")
+
+    # STAGED DUPLICATE ON ONE CHANNEL
+    # D's frame is open in the higher context at the switching EPAM. The lower context skips the
+    # rest of it, and the disable of the higher context drops it.
+    frames_d += directed(case, d, [600, 100, 250])
+    case.write(ref.REG_CTX_CONTROL + staged_d[0], 1)
+    carry(case, 0, 6, 500, d, frames_d[2], 40)
+    case.at(t0(6, 700))
+    duplicate(0, "after D on channel 0 before the switch")
+    carry(case, 0, 7, 100, d, frames_d[4], 12)
+    case.at(t1(7, 600))
+    duplicate(1, "after D on channel 0")
+    context_state(staged_d[1], 3, "keeps its frame of D open")
+    context_state(staged_d[0], 3, "takes D, in a frame")
+    case.read(dropped_other, expect=(0, 0), note="DROPPED_OTHER with D duplicated")
+    case.write(ref.REG_CTX_CONTROL + staged_d[1], 0)
+    frames_d += directed(case, d, [120, 180])
+    carry(case, 1, 8, 200, d)
+    frames_d += directed(case, d, [90])
+    carry(case, 0, 9, 300, d)
+
+    # STAGED DUPLICATE ON BOTH CHANNELS
+    # E's open frame came in on both channels, and its later envelopes use both.
+    frames_e = directed(case, e, [300])
+    carry(case, 0, 8, 500, e)
+    frames_e += directed(case, e, [200, 700])
+    carry(case, 1, 9, 100, e, frames_e[2], 30)
+    case.at(t1(9, 600))
+    case.read(dropped_other, expect=(1, 1), note="DROPPED_OTHER after the disable of context %d" % staged_d[1])
+    context_state(staged_d[1], 4, "disabled, its frame dropped")
+    case.write(ref.REG_CTX_CONTROL + staged_e[0], 1)
+    case.at(t1(10, 100))
+    case.write(ref.REG_DUPLICATE, 3)
+    duplicate(0, "after D alone")
+    carry(case, 0, 10, 400, e, frames_e[2], 60)
+    case.at(t1(10, 600))
+    duplicate(0, "after E on channel 0 before the switch")
+    frames_e += directed(case, e, [150])
+    carry(case, 0, 11, 150, e)
+    case.at(t0(11, 350))
+    duplicate(1, "after E on channel 0")
+    frames_e += directed(case, e, [260, 110])
+    carry(case, 1, 11, 500, e, frames_e[-1], 6)
+    case.at(t1(11, 700))
+    duplicate(3, "after E on both channels")
+    context_state(staged_e[1], 3, "keeps its frame of E open")
+    context_state(staged_e[0], 3, "takes E, in a frame")
+    case.write(ref.REG_CTX_CONTROL + staged_e[1], 0)
+    frames_e += directed(case, e, [200])
+    carry(case, 0, 12, 300, e)
+    case.at(t1(13, 400))
+    case.read(dropped_other, expect=(2, 2), note="DROPPED_OTHER after the disable of context %d" % staged_e[1])
+    context_state(staged_e[1], 4, "disabled, its frame dropped")
+
+    # DISABLED CHANNEL AND BAD HEADER
+    # Parser 1 still checks headers with its channel disabled. A duplicate header with a bad CRC
+    # on channel 0 is a header error and sets nothing.
+    case.write(ref.REG_CONTROL, 1)
+    case.at(t1(14, 100))
+    case.write(ref.REG_DUPLICATE, 3)
+    duplicate(0, "before channel 1 is disabled")
+    case.timeline.envelope(1, 15, 300, b, 20)
+    case.timeline.envelope(0, 15, 500, b, 20)
+    header_fault(case, 0, 15, 500, "crc")
+    case.at(t1(15, 800))
+    case.read(ref.REG_STATUS, 0, 4, expect=(7, 7), note="channel 1 disabled and not joined")
+    duplicate(2, "after B on the disabled channel")
+
+    # RESTART ON AN IDLE
+    # A stopped elastic buffer holds the last quantum read, here an idle, and the parser's match
+    # lines follow it. The idle pair therefore matches in the first cycle after each restart,
+    # where no header has been checked. Channel 1 is disabled and channel 0 enabled.
+    case.write(ref.REG_DUPLICATE, 3)
+    duplicate(0, "before the channel 1 reset")
+    case.reset("rx1", 62_000)
+    case.at(t1(16, 100))
+    case.read(ref.REG_STATUS, 1, 1, expect=(1, 1), note="parser 1 locked after its reset")
+    duplicate(0, "after channel 1 restarts on an idle")
+    case.at(t0(16, 400))
+    case.reset("rx0", 62_000)
+    case.at(t0(17, 100))
+    case.read(ref.REG_STATUS, 0, 1, expect=(1, 1), note="parser 0 locked after its reset")
+    duplicate(0, "after channel 0 restarts on an idle")
+
+    # BACKGROUND
+    # Placed last, so it takes only the slots that the directed envelopes left free. It ends
+    # before the bad header, whose loss would drop its open frames.
+    traffic = Traffic(case, background, lengths=(64, 400), max_envelope=50, density=0.3, split_blocks=20)
+    traffic.run((0, 1), (13, 0), split_until=(12, 800))
+    traffic.trim()
+    case.at(t1(17, 300))
+    case.final_checks()
+    case.build(case.now_ps + 200_000)
+
+    dropped = [frames_d[2], frames_e[2]]
+    check_dropped(case, dropped, "dropped_empty_or_disable")
+    for item in case.frames:
+        frame = item["frame"]
+        if frame in dropped:
+            continue
+        if item["status"] != "must" or item["data"] != frame.data or item["error"] or item["llid"] != frame.llid:
+            raise ValueError("duplicate_llid: frame %d of LLID %04x is %s (%s)" % (
+                frame.ident, frame.llid, item["status"], item["reasons"]))
+    return case
+
+
 RUNS = {"workload": workload, "ppm_skew": ppm_skew, "errors": errors, "alignment_a": alignment_a,
         "alignment_b": alignment_b, "stress": stress, "cases": cases, "config": config,
-        "backpressure": backpressure, "resets": resets, "shift": shift}
+        "backpressure": backpressure, "resets": resets, "shift": shift, "duplicate_llid": duplicate_llid}
 
 
 def main():

@@ -42,6 +42,7 @@ REG_EPAM_PERIOD = 0x004
 REG_STATUS = 0x005
 REG_FREE_BLOCKS = 0x006
 REG_HIGH_WATER = 0x007
+REG_DUPLICATE = 0x008
 REG_COUNTERS = 0x010
 COUNTER_NAMES = ("header_errors0", "header_errors1", "epam_errors0", "epam_errors1",
                  "uncorrectable0", "uncorrectable1", "delivered_good", "delivered_error",
@@ -506,7 +507,10 @@ class Parser:
                     self.loss = False
                     self.write(LOSS_CLOSE, None, data, ctrl, uncorr, index, cycle)
                 self.remaining = length
-                self.context = block.match(llid, self.view)
+                matches = block.matches(llid, self.view)
+                if len(matches) > 1:
+                    block.duplicate |= 1 << self.channel
+                self.context = matches[0] if matches else None
         elif uncorr:
             self.loss = True
             self.write(LOSS_OPEN, None, data, ctrl, uncorr, index, cycle)
@@ -539,6 +543,7 @@ class Block:
         self.parsers = [Parser(self, 0), Parser(self, 1)]
         self.deskew = [deque(), deque()]
         self.high_water = [0, 0]
+        self.duplicate = 0
         self.progress = [None, None]
         self.progress_queue = [deque(), deque()]
         self.progress_changed = [0, 0]
@@ -563,11 +568,9 @@ class Block:
     def requested_view(self):
         return {i for i, context in enumerate(self.contexts) if context.requested}
 
-    def match(self, llid, view):
-        for i in sorted(view):
-            if self.contexts[i].tag == llid:
-                return i
-        return None
+    def matches(self, llid, view):
+        """Contexts of the view that hold the LLID, lowest first; the lowest takes the envelope."""
+        return [i for i in sorted(view) if self.contexts[i].tag == llid]
 
     def channel_enabled(self, channel):
         return bool(self.control >> channel & 1)
@@ -683,6 +686,10 @@ class Block:
         if address == REG_HIGH_WATER:
             self.high_water = [0, 0]
             return STATUS_OK
+        # A header checked in the same cycle is handled after this write, so its set wins over the clear.
+        if address == REG_DUPLICATE:
+            self.duplicate &= ~value & 3
+            return STATUS_OK
         if REG_COUNTERS <= address < REG_COUNTERS + len(COUNTER_NAMES):
             self.counters[address - REG_COUNTERS] = value & 0xFFFFFFFF
             return STATUS_OK
@@ -733,6 +740,8 @@ class Block:
             return STATUS_OK, self.free
         if address == REG_HIGH_WATER:
             return STATUS_OK, self.high_water[0] | self.high_water[1] << 16
+        if address == REG_DUPLICATE:
+            return STATUS_OK, self.duplicate
         if REG_COUNTERS <= address < REG_COUNTERS + len(COUNTER_NAMES):
             return STATUS_OK, self.counters[address - REG_COUNTERS]
         if REG_CTX_TAG <= address < REG_CTX_TAG + self.contexts_count:

@@ -29,7 +29,8 @@ module envelope_parser
   output logic [15:0]         last_sequence,
   output logic                header_error,
   output logic                epam_error,
-  output logic                uncorr_quantum
+  output logic                uncorr_quantum,
+  output logic                duplicate_match
 );
 
   // The parser restarts whenever its elastic buffer stops. The stop is registered here
@@ -197,7 +198,6 @@ module envelope_parser
   logic                    apply_view;
   logic [CONTEXTS-1:0]     enabled_hit;
   logic                    hit_any;
-  logic [CONTEXT_BITS-1:0] hit_index;
 
   assign header_crc_ok = class_header_crc_q == class_quantum_q.data[63:56];
 
@@ -262,16 +262,6 @@ module envelope_parser
   // Lookup result against this parser's own enable view
   assign enabled_hit = lookup_hit & context_view_q;
   assign hit_any = |enabled_hit;
-
-  // Two enabled contexts with one tag are a configuration error and give the OR of their indexes.
-  always_comb begin
-    hit_index = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (enabled_hit[i]) begin
-        hit_index = hit_index | CONTEXT_BITS'(i);
-      end
-    end
-  end
 
   // Staged enables switch at the agreed EPAM, or at once while that EPAM cannot come
   assign apply_view = !config_pending || !locked_q || !joined || (epam_accept && class_config_match_q);
@@ -361,7 +351,7 @@ module envelope_parser
   logic                    check_epoch_q;
   quantum_t                check_quantum_q;
   logic                    check_hit_any_q;
-  logic [CONTEXT_BITS-1:0] check_hit_index_q;
+  logic [CONTEXTS-1:0]     check_enabled_hit_q;  // the match lines, encoded in the entry stage
   logic                    header_error_q;
   logic                    epam_error_q;
   logic                    uncorr_quantum_q;
@@ -392,13 +382,13 @@ module envelope_parser
       check_epoch_q <= 1'b0;
       check_quantum_q <= '0;
       check_hit_any_q <= 1'b0;
-      check_hit_index_q <= '0;
+      check_enabled_hit_q <= '0;
     end else begin
       check_position_q <= epam_accept ? 16'd0 : position_q;
       check_epoch_q <= epam_accept ? class_quantum_q.data[8] : epoch_q;
       check_quantum_q <= class_quantum_q;
       check_hit_any_q <= hit_any;
-      check_hit_index_q <= hit_index;
+      check_enabled_hit_q <= enabled_hit;
     end
   end
 
@@ -410,6 +400,47 @@ module envelope_parser
   logic                    envelope_ours_q;
   logic [CONTEXT_BITS-1:0] envelope_context_q;
   logic                    loss_open_q;    // a loss-open marker went out and nothing has closed it
+  logic                    duplicate_q;
+
+  // Two enabled contexts with one tag are a configuration error: the lowest index takes
+  // the envelope, and the match is reported to the register block. Both are found by a
+  // tree of pairs, six levels deep, because a loop over the contexts maps to a chain of
+  // 63 gates that does not fit the cycle once placed.
+  localparam int LEAVES = 2 ** CONTEXT_BITS;
+
+  logic [LEAVES-1:0]       tree_any [CONTEXT_BITS+1];
+  logic [LEAVES-1:0]       tree_multiple [CONTEXT_BITS+1];
+  logic [CONTEXT_BITS-1:0] tree_index [CONTEXT_BITS+1][LEAVES];
+  logic [CONTEXT_BITS-1:0] lowest_hit;
+  logic                    hit_multiple;
+
+  always_comb begin
+    tree_any[0] = LEAVES'(check_enabled_hit_q);
+    tree_multiple[0] = '0;
+    for (int node = 0; node < LEAVES; node++) begin
+      tree_index[0][node] = '0;
+    end
+    for (int level = 1; level <= CONTEXT_BITS; level++) begin
+      tree_any[level] = '0;
+      tree_multiple[level] = '0;
+      for (int node = 0; node < LEAVES; node++) begin
+        tree_index[level][node] = '0;
+      end
+      for (int node = 0; node < (LEAVES >> level); node++) begin
+        tree_any[level][node] = tree_any[level-1][2*node] || tree_any[level-1][2*node+1];
+        tree_multiple[level][node] = tree_multiple[level-1][2*node] || tree_multiple[level-1][2*node+1]
+                                     || (tree_any[level-1][2*node] && tree_any[level-1][2*node+1]);
+        if (tree_any[level-1][2*node]) begin
+          tree_index[level][node] = tree_index[level-1][2*node];
+        end else begin
+          tree_index[level][node] = tree_index[level-1][2*node+1] | CONTEXT_BITS'(1 << (level - 1));
+        end
+      end
+    end
+  end
+
+  assign lowest_hit = tree_index[CONTEXT_BITS][0];
+  assign hit_multiple = tree_multiple[CONTEXT_BITS][0];
 
   logic                    write_epam;
   logic                    write_loss_open;
@@ -452,10 +483,12 @@ module envelope_parser
       envelope_ours_q <= 1'b0;
       envelope_context_q <= '0;
       loss_open_q <= 1'b0;
+      duplicate_q <= 1'b0;
     end else begin
+      duplicate_q <= check_header_good_q && hit_multiple;
       if (check_header_good_q) begin
         envelope_ours_q <= check_hit_any_q;
-        envelope_context_q <= check_hit_index_q;
+        envelope_context_q <= lowest_hit;
       end
       if (!channel_view_q || write_epam || write_loss_close) begin
         loss_open_q <= 1'b0;
@@ -464,6 +497,8 @@ module envelope_parser
       end
     end
   end
+
+  assign duplicate_match = duplicate_q;
 
   // Outputs
   logic                    entry_valid_q;

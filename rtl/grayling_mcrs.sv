@@ -154,6 +154,7 @@ module grayling_mcrs
   logic [1:0] header_error;
   logic [1:0] epam_error;
   logic [1:0] uncorr_quantum;
+  logic [1:0] duplicate_match;
   logic [15:0] lookup_llid [2];
   logic [CONTEXTS-1:0] lookup_hit [2];
   logic [1:0] entry_valid;
@@ -191,7 +192,8 @@ module grayling_mcrs
     .last_sequence          (parser_sequence[0]),
     .header_error           (header_error[0]),
     .epam_error             (epam_error[0]),
-    .uncorr_quantum         (uncorr_quantum[0])
+    .uncorr_quantum         (uncorr_quantum[0]),
+    .duplicate_match        (duplicate_match[0])
   );
 
   envelope_parser #(
@@ -222,7 +224,8 @@ module grayling_mcrs
     .last_sequence          (parser_sequence[1]),
     .header_error           (header_error[1]),
     .epam_error             (epam_error[1]),
-    .uncorr_quantum         (uncorr_quantum[1])
+    .uncorr_quantum         (uncorr_quantum[1]),
+    .duplicate_match        (duplicate_match[1])
   );
 
   // DESKEW BUFFERS
@@ -575,6 +578,7 @@ module grayling_mcrs
     .header_error            (header_error),
     .epam_error              (epam_error),
     .uncorr_quantum          (uncorr_quantum),
+    .duplicate_match         (duplicate_match),
     .drop_loss               (drop_loss),
     .drop_block              (drop_block),
     .drop_queue              (drop_queue),

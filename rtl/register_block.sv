@@ -56,6 +56,7 @@ module register_block
   input  logic [1:0]              header_error,
   input  logic [1:0]              epam_error,
   input  logic [1:0]              uncorr_quantum,
+  input  logic [1:0]              duplicate_match,
   input  logic                    drop_loss,
   input  logic                    drop_block,
   input  logic                    drop_queue,
@@ -74,6 +75,7 @@ module register_block
   localparam logic [2:0] ADDRESS_STATUS     = 3'd5;
   localparam logic [2:0] ADDRESS_FREE       = 3'd6;
   localparam logic [2:0] ADDRESS_HIGH_WATER = 3'd7;
+  localparam logic [15:0] ADDRESS_DUPLICATE = 16'h0008;
 
   // Response status
   localparam logic [1:0] STATUS_OK      = 2'd0;
@@ -127,6 +129,7 @@ module register_block
   // ADDRESS DECODE AND FIRST READ STAGE
   logic [CONTEXT_BITS-1:0] context_index;
   logic                    select_basic;
+  logic                    select_duplicate;
   logic                    select_counter;
   logic                    select_tag;
   logic                    select_control;
@@ -147,9 +150,11 @@ module register_block
   logic [14:0]             epam_period_q;
   logic [CONTEXTS-1:0]     drained;
   logic [CONTEXTS-1:0]     tag_allowed;
+  logic [1:0]              duplicate_q;
 
   assign context_index = request_address_q[CONTEXT_BITS-1:0];
   assign select_basic = request_address_q[15:3] == 13'd0;
+  assign select_duplicate = request_address_q == ADDRESS_DUPLICATE;
   assign select_counter = request_address_q[15:4] == 12'h001 && request_address_q[3:0] < 4'(COUNTERS);
   assign select_tag = request_address_q[15:6] == 10'h004 && 32'(context_index) < CONTEXTS;
   assign select_control = request_address_q[15:6] == 10'h005 && 32'(context_index) < CONTEXTS;
@@ -214,8 +219,8 @@ module register_block
       end else begin
         lookup_group_q <= GROUP_BASIC;
       end
-      lookup_found_q <= select_basic || select_counter || select_tag || select_control;
-      lookup_basic_q <= basic_value;
+      lookup_found_q <= select_basic || select_duplicate || select_counter || select_tag || select_control;
+      lookup_basic_q <= select_duplicate ? {30'd0, duplicate_q} : basic_value;
       lookup_counter_q <= counter_value;
       lookup_tag_q <= tag_read_data;
       lookup_control_q <= {drained_vector[context_index], applied_vector[context_index], request_vector[context_index]};
@@ -466,6 +471,26 @@ module register_block
       end
       if (deskew1_occupancy > high_water1_q) begin
         high_water1_q <= deskew1_occupancy;
+      end
+    end
+  end
+
+  // DUPLICATE LLID FLAGS
+  // A duplicate match wins over a write-one clear of the same flag in the same cycle.
+  logic clear_duplicate;
+
+  assign clear_duplicate = write_basic && request_address_q == ADDRESS_DUPLICATE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      duplicate_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (duplicate_match[k]) begin
+          duplicate_q[k] <= 1'b1;
+        end else if (clear_duplicate && request_data_q[k]) begin
+          duplicate_q[k] <= 1'b0;
+        end
       end
     end
   end

@@ -9,6 +9,20 @@ The specification, interface, review table and integration notes are in `doc/`.
 
 ![Release 1.2 routed layout: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange, signal pins in red on the south edge, and in magenta the cells that the release 1.2 ECO added](doc/layout_release_1_2.png)
 
+## Releases and how to rebuild them
+
+Head is on its way to release 2.0, the release 1.2 function laid out anew for a core
+clock of 1562.5 MHz. The release 1.2 patch set is folded into the tree (rtl/, tb/,
+model/, tests/, design.json), so head no longer builds the ECO, and each earlier
+release is rebuilt from its own commit in a clean clone, where it is judged against
+the 1406.25 MHz limits of that commit:
+
+| Release | Commit | Rebuild in a clean clone of that commit | Judged against |
+|---|---|---|---|
+| 1.0 | `99903a5` | `make signoff` | `signoff/grayling_mcrs.limits.toml` at 1406.25 MHz |
+| 1.1 | `54d45e7` | `make signoff` | `signoff/grayling_mcrs.limits.toml` at 1406.25 MHz |
+| 1.2 | `4c464f2` | `make signoff`, which first rebuilds release 1.1 from the unchanged tree and checks its DEF's checksum, then builds the ECO on it (`make functional-eco`) | `signoff/grayling_mcrs.limits.toml` at 1406.25 MHz |
+
 ## Status
 
 **Release 1.2 is commit `4c464f2`.** It is the release 1.1 routed database with one
