@@ -13,13 +13,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # OUTPUT FOLDERS
-DESIGN_JSON := design.json
+DESIGN_JSON := design_fast.json
 SYNTH_OUT := build/synth
 FLOW_OUT := build/flow
 STAMPS := build/stamps
 VIEWS_OUT := build/views
 CHECKS_OUT := build/checks
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
@@ -218,7 +218,7 @@ check-flow: $(FLOW_OUT)/final.gds
 
 # Constraints and taps of the placed layout, as CI judges them.
 early: $(FLOW_OUT)/place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the functional sign-off checks, the full flow to the routed

@@ -1,11 +1,11 @@
 # Times in ps, capacitances in fF.
 
 # CLOCKS
-create_clock -name core_clk -period 711.1 [get_ports core_clk]
+create_clock -name core_clk -period 640 [get_ports core_clk]
 create_clock -name rx0_clk -period 2559.7 [get_ports rx0_clk]
 create_clock -name rx1_clk -period 2559.7 [get_ports rx1_clk]
 
-foreach {clock period} {core_clk 711.1 rx0_clk 2559.7 rx1_clk 2559.7} {
+foreach {clock period} {core_clk 640 rx0_clk 2559.7 rx1_clk 2559.7} {
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
   set_clock_uncertainty -hold 8 [get_clocks $clock]
 }

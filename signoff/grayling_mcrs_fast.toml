@@ -1,5 +1,7 @@
-include = "signoff/grayling_mcrs.limits.toml"
-design = "design.json"
+include = "signoff/grayling_mcrs_fast.limits.toml"
+design = "design_fast.json"
+
+# Release 2.0: the release 1.2 function at a core clock of 1562.5 MHz (640 ps).
 
 # A trial layout in another folder can be judged with -D flow=FOLDER.
 [vars]
@@ -64,3 +66,31 @@ from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n"]
 to = ["u_core_rst_sync.chain", "u_rx0_rst_sync.chain", "u_rx1_rst_sync.chain"]
 modes = ["func"]
 reason = "each asynchronous reset is asserted at once and released through its own domain's synchronizer"
+
+# FAULTS IN THE DUPLICATE-LLID LOGIC
+# The mutant draw over the whole design seldom lands in the release 1.2 logic (the lowest
+# index of several matches and the DUPLICATE_LLID register), so each of its rules has a
+# planted fault of its own, which the bench must catch.
+[[fault]]
+patch = "signoff/faults/highest_index.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/single_match_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/flag_without_header.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/clear_any_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/no_duplicate_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/halves_not_paired.patch"
+fails = "bench"
