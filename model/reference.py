@@ -1,5 +1,7 @@
 import math
+import pathlib
 import random
+import re
 import zlib
 from collections import deque
 
@@ -13,8 +15,27 @@ EPAM = 0x9C
 PREAMBLE = (0x55,) * 6 + (0xD5,)
 IDLE_QUANTUM = (0x0707070707070707, 0xFF, 0)
 
+# CORE CLOCK
+# The period and the times behind the cycle counts are read from the RTL package, so the
+# model and the RTL share one period constant; the counts are derived as the RTL derives
+# them, rounded up.
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "mcrs_pkg.sv"
+
+
+def package_time(name):
+    match = re.search(r"localparam\s+longint\s+%s\s*=\s*64'd([0-9_]+)\s*;" % name, PACKAGE.read_text())
+    if not match:
+        raise SystemExit("reference: %s not found in %s" % (name, PACKAGE))
+    return int(match.group(1).replace("_", ""))
+
+
+def cycles_of_time(time_fs):
+    return -(-time_fs // CORE_PERIOD_FS)
+
+
+CORE_PERIOD_FS = package_time("CORE_PERIOD_FS")
+
 # SIZES
-CORE_PERIOD_FS = 711_100
 RX_PERIOD_FS = 2_560_000
 DATA_DELAY_FS = 1_150_000
 BLOCKS = 256
@@ -22,8 +43,8 @@ BLOCK_WORDS = 8
 WORD_BYTES = 16
 DESKEW_DEPTH = 256
 DESCRIPTORS = 128
-JOIN_WAIT = 880
-STOP_TIMEOUT = 16
+JOIN_WAIT = cycles_of_time(package_time("HOLD_TIME_FS"))
+STOP_TIMEOUT = cycles_of_time(package_time("STALL_TIME_FS"))
 MISSING_MARGIN = 16
 
 # ENTRY KINDS

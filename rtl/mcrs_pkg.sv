@@ -15,6 +15,23 @@ package mcrs_pkg;
   localparam logic [1:0] KIND_LOSS_OPEN  = 2'd2;
   localparam logic [1:0] KIND_LOSS_CLOSE = 2'd3;
 
+  // CORE CLOCK AND THE CYCLE COUNTS DERIVED FROM IT
+  // The core clock period for which the layout is built, in fs. Every rule that the
+  // specification states as a time but the RTL counts in core cycles is derived from it
+  // here, rounded up, and the reference model reads the same lines (specification,
+  // section Sizes and margins, Cycle counts).
+  localparam longint CORE_PERIOD_FS = 64'd640_000;
+  // EPAM hold and lone join: 600 ns of skew and 25.8 ns for the channels' different
+  // synchronizer and pipeline delays; at most 982 cycles at 640 ps (deskew budget).
+  localparam longint HOLD_TIME_FS   = 64'd625_800_000;
+  // Stop timeout of a joined channel whose progress has not moved: over four rx periods.
+  localparam longint STALL_TIME_FS  = 64'd11_378_000;
+  localparam int HOLD_CYCLES  = int'((HOLD_TIME_FS + CORE_PERIOD_FS - 1) / CORE_PERIOD_FS);
+  localparam int STALL_CYCLES = int'((STALL_TIME_FS + CORE_PERIOD_FS - 1) / CORE_PERIOD_FS);
+  // Widths of the counters that hold them (merger_order: epam_age, stall_count).
+  localparam int HOLD_COUNT_BITS  = 10;
+  localparam int STALL_COUNT_BITS = 5;
+
   // SIZES
   localparam int MAX_CONTEXTS     = 64;
   localparam int CONTEXT_BITS     = 6;

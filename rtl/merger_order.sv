@@ -2,8 +2,8 @@
 module merger_order
   import mcrs_pkg::*;
 #(
-  parameter int HOLD_CYCLES = 880,
-  parameter int STALL_CYCLES = 16
+  parameter int HOLD_CYCLES = mcrs_pkg::HOLD_CYCLES,
+  parameter int STALL_CYCLES = mcrs_pkg::STALL_CYCLES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,10 +42,18 @@ module merger_order
   logic [1:0]  popped_before;
 
   assign epoch_parity = passed_epam ? passed_sequence[0] : sequence_last[0];
-  logic [9:0]  epam_age [2];              // cycles an EPAM has stood at the head
+  logic [HOLD_COUNT_BITS-1:0]  epam_age [2];     // cycles an EPAM has stood at the head
   logic [1:0]  locked_before;
   logic [1:0]  flushing;
-  logic [4:0]  stall_count [2];
+  logic [STALL_COUNT_BITS-1:0] stall_count [2];
+
+  // The counters must reach the cycle counts derived from the core period.
+  if (HOLD_CYCLES < 2 || HOLD_CYCLES > 2 ** HOLD_COUNT_BITS) begin : g_hold_width
+    $error("merger_order: HOLD_CYCLES %0d does not fit epam_age", HOLD_CYCLES);
+  end
+  if (STALL_CYCLES < 2 || STALL_CYCLES > 2 ** STALL_COUNT_BITS) begin : g_stall_width
+    $error("merger_order: STALL_CYCLES %0d does not fit stall_count", STALL_CYCLES);
+  end
 
   assign deskew_flush = flushing;
 
@@ -131,7 +139,7 @@ module merger_order
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      epam_aged[c] = (epam_age[c] >= 10'(HOLD_CYCLES - 1)) & ~popped_before[c];
+      epam_aged[c] = (epam_age[c] >= HOLD_COUNT_BITS'(HOLD_CYCLES - 1)) & ~popped_before[c];
     end
   end
   assign one_joined     = joined[0] ^ joined[1];
@@ -227,7 +235,7 @@ module merger_order
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       unlock_edge[c]   = locked_before[c] & ~parser_locked[c];
-      stalled[c]       = stall_count[c] >= 5'(STALL_CYCLES - 1);
+      stalled[c]       = stall_count[c] >= STALL_COUNT_BITS'(STALL_CYCLES - 1);
       leaving[c]       = joined[c] & (~parser_locked[c] | stalled[c] | ~channel_enabled[c] | overflow_any);
       flush_request[c] = leaving[c] | unlock_edge[c] | overflow_any;
       joined_next[c]   = (joined[c] | join_request[c]) & ~leaving[c] & ~overflow_any & parser_locked[c];
@@ -238,8 +246,8 @@ module merger_order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       joined               <= 2'b00;
-      epam_age[0]          <= 10'd0;
-      epam_age[1]          <= 10'd0;
+      epam_age[0]          <= '0;
+      epam_age[1]          <= '0;
       sequence_last        <= 16'd0;
       sequence_last_next   <= 16'd1;
       popped_before        <= 2'b00;
@@ -258,9 +266,9 @@ module merger_order
 
       for (int c = 0; c < 2; c++) begin
         if (~is_epam[c] | popped_before[c]) begin
-          epam_age[c] <= 10'd0;
+          epam_age[c] <= '0;
         end else if (~epam_aged[c]) begin
-          epam_age[c] <= epam_age[c] + 10'd1;
+          epam_age[c] <= epam_age[c] + 1'b1;
         end
       end
     end
@@ -271,14 +279,14 @@ module merger_order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
-        stall_count[c]  <= 5'd0;
+        stall_count[c]  <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (~joined[c] | progress_update[c]) begin
-          stall_count[c] <= 5'd0;
+          stall_count[c] <= '0;
         end else if (~stalled[c]) begin
-          stall_count[c] <= stall_count[c] + 5'd1;
+          stall_count[c] <= stall_count[c] + 1'b1;
         end
       end
     end
