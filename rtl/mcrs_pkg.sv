@@ -23,9 +23,9 @@ package mcrs_pkg;
   localparam longint CORE_PERIOD_FS = 64'd640_000;
   // EPAM hold and lone join: 600 ns of skew and 25.8 ns for the channels' different
   // synchronizer and pipeline delays; at most 982 cycles at 640 ps (deskew budget).
-  localparam longint HOLD_TIME_FS   = 64'd625_800_000;
+  localparam longint HOLD_TIME_FS   = 64'd625_768_000;
   // Stop timeout of a joined channel whose progress has not moved: over four rx periods.
-  localparam longint STALL_TIME_FS  = 64'd11_378_000;
+  localparam longint STALL_TIME_FS  = 64'd11_377_600;
   localparam int HOLD_CYCLES  = int'((HOLD_TIME_FS + CORE_PERIOD_FS - 1) / CORE_PERIOD_FS);
   localparam int STALL_CYCLES = int'((STALL_TIME_FS + CORE_PERIOD_FS - 1) / CORE_PERIOD_FS);
   // Widths of the counters that hold them (merger_order: epam_age, stall_count).
