@@ -8,5 +8,8 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
 
 # LAYOUT
-LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
-LAYOUT_STAGE = $(PINNED) laypnr -exit
+# Every stage sources the optimizer settings, so their content is part of the version
+# that the stages' stamps hold.
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1) $(shell sha256sum $(LAYOUT_SETTINGS) | cut -c1-16)
+LAYOUT_STAGE = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(PINNED) laypnr -exit
