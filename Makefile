@@ -23,10 +23,10 @@ SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
-export CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
+export AREA_PER_PERIOD LAYOUT_EFFORT CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline check-physical hold-buffers check-views port-timing lookup-slack signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline spare-reach check-physical hold-buffers check-views port-timing lookup-slack signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -244,7 +244,10 @@ check-slvt: $(FLOW_OUT)/final.gds
 	python3 scripts/check_physical.py slvt --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
 check-outline: $(FLOW_OUT)/final.gds
 	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --spare-groups $(SPARE_GROUPS)
-check-physical: check-gray check-clocks check-slvt check-outline
+# Logic cells within reach of each spare group
+spare-reach: $(FLOW_OUT)/final.def
+	python3 scripts/spare_reach.py --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --groups $(SPARE_GROUPS)
+check-physical: check-gray check-clocks check-slvt check-outline spare-reach
 
 # SIGN-OFF
 # A clean build to GDS and its views, the project's own checks on the layout, then one

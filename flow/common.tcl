@@ -37,6 +37,14 @@ source $platform/setRC.tcl
 
 set_thread_count $::env(THREADS)
 
+# OPTIMIZER SETTINGS
+# Settings that only this build's router takes are kept with the tool files. They are
+# stored in the design, so the floorplan applies them again once the netlist is linked.
+proc apply_optimizer_settings {} {
+  if {[info exists ::env(LAYOUT_SETTINGS)]} { uplevel #0 [list source $::env(LAYOUT_SETTINGS)] }
+}
+if {[[ord::get_db] getChip] ne "NULL"} { apply_optimizer_settings }
+
 # STAGE OUTPUT
 # New cells join the supplies before each database is written.
 proc save_stage {name} {

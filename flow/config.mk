@@ -18,6 +18,11 @@ CORE_MARGIN ?= 2.16
 MACRO_CHANNEL ?= 14
 MACRO_HALO ?= 1.08
 
+# OPTIMIZER
+# Percent of cell area that one percent of period is worth, and the optimizer's effort.
+AREA_PER_PERIOD ?= 10
+LAYOUT_EFFORT ?= high
+
 # PLACEMENT
 PLACE_DENSITY ?= 0.65
 SETUP_MARGIN ?= 0

@@ -10,6 +10,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28} {
 source flow/common.tcl
 read_verilog $::env(NETLIST)
 link_design grayling_mcrs
+apply_optimizer_settings
 
 # MEASURED AREA
 # Flops are counted at the size of their scan twins, which replace them below.

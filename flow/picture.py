@@ -27,6 +27,7 @@ macro_layer = layout.layer(pya.LayerInfo(236, 0))
 pin_layer = layout.layer(pya.LayerInfo(237, 0))
 die_layer = layout.layer(pya.LayerInfo(238, 0))
 spare_layer = layout.layer(pya.LayerInfo(239, 0))
+reach_layer = layout.layer(pya.LayerInfo(242, 0))
 label_layer = layout.layer(pya.LayerInfo(240, 0))
 legend_layer = layout.layer(pya.LayerInfo(241, 0))
 
@@ -38,6 +39,12 @@ top.shapes(die_layer).insert(die)
 
 def lettering(text, height):
     return pya.TextGenerator.default_generator().text(text, layout.dbu, height / 0.8)
+
+
+def ring(centre, radius, width):
+    outer = pya.Polygon.ellipse(pya.Box(centre, centre).enlarged(radius, radius), 180)
+    inner = pya.Polygon.ellipse(pya.Box(centre, centre).enlarged(radius - width, radius - width), 180)
+    return pya.Region(outer) - pya.Region(inner)
 
 
 # MACROS AND SPARE GROUPS
@@ -76,10 +83,12 @@ if len(spare_groups) != expected_spare_groups:
     raise RuntimeError(f"{design}: {len(spare_groups)} spare groups drawn (instances "
                        f"spare_<group>_<kind>), {expected_spare_groups} expected")
 
-# One mark at the centre of each spare group
+# One mark at the centre of each spare group, and a ring at its reach
+reach_radius = float(globals().get("reach_radius", 20.0))
 mark = int(1.6 * um)
 for group in spare_groups.values():
     top.shapes(spare_layer).insert(pya.Box(group.center(), group.center()).enlarged(mark, mark))
+    top.shapes(reach_layer).insert(ring(group.center(), int(reach_radius * um), int(0.4 * um)) & pya.Region(die))
 
 # Fill, decap and tap cells would cover the rows, and macros have their own layer.
 for cell in layout.each_cell():
@@ -99,8 +108,13 @@ for shape in top.shapes(pins).each():
 x = die.left
 y = die.bottom - int(9 * um)
 swatch = int(3 * um)
-for layer, text in ((outline, "standard cells"), (macro_layer, "SRAM macro"), (spare_layer, "spare-cell group"), (pin_layer, "signal pin")):
-    top.shapes(layer).insert(pya.Box(x, y, x + swatch, y + swatch))
+legend = ((outline, "standard cells"), (macro_layer, "SRAM macro"), (spare_layer, "spare-cell group"),
+          (reach_layer, f"reach of a group ({reach_radius:g} um)"), (pin_layer, "signal pin"))
+for layer, text in legend:
+    if layer == reach_layer:
+        top.shapes(layer).insert(ring(pya.Point(x + swatch // 2, y + swatch // 2), swatch // 2, int(0.4 * um)))
+    else:
+        top.shapes(layer).insert(pya.Box(x, y, x + swatch, y + swatch))
     region = lettering(text, 2.8)
     region.move(x + swatch + int(1.5 * um) - region.bbox().left, y + swatch // 2 - region.bbox().center().y)
     top.shapes(legend_layer).insert(region)
@@ -117,6 +131,7 @@ styles = {
     (236, 0): (0x1d2f6b, 0x4a6fd1, True, 2),  # macros
     (237, 0): (0xd14a4a, 0xd14a4a, True, 1),  # pins
     (239, 0): (0x202020, 0xf2a71b, True, 1),  # spare groups
+    (242, 0): (0xf2a71b, 0xf2a71b, True, 1),  # reach of the spare groups
     (240, 0): (0xffffff, 0xffffff, True, 1),  # macro labels
     (241, 0): (0x202020, 0x202020, True, 1),  # legend text
 }

@@ -21,7 +21,7 @@ set_dont_touch [get_cells {u_core_clk_mux.* u_rx0_clk_mux.* u_rx1_clk_mux.*}]
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-# The spares hold their grid points while the placer moves the rest, and are legalized
+# The spares hold their points while the placer moves the rest, and are legalized
 # with everything else afterwards.
 set spares {}
 foreach inst [$block getInsts] {

@@ -1,8 +1,7 @@
 # SPARE CELL GROUPS
-# Groups of spare gates for metal-only ECOs, on an even grid over the rows that the
-# macros and their halos leave free. Every group has its own tie cells, and every input
-# is tied. The names carry the group number, so an ECO finds the nearest group by name
-# and place (spare_07_nand0, spare_07_lo).
+# Groups of spare gates for metal-only ECOs, placed where the logic is. Every group has
+# its own tie cells, and every input is tied. The names carry the group number, so an ECO
+# finds the nearest group by name and place (spare_07_nand0, spare_07_lo).
 set block [ord::get_db_block]
 set groups $::env(SPARE_GROUPS)
 set digits [expr {max(2, [string length [expr {$groups - 1}]])}]
@@ -21,6 +20,10 @@ set group_cells {
   ao0    AO22x1_ASAP7_75t_R   hi
   flop0  SDFHx1_ASAP7_75t_R   lo
 }
+set group_width 0
+foreach {kind cell level} [concat {tiehi TIEHIx1_ASAP7_75t_R hi tielo TIELOx1_ASAP7_75t_R lo} $group_cells] {
+  incr group_width [[[ord::get_db] findMaster $cell] getWidth]
+}
 
 # FREE ROWS
 # Row stretches by row index. The power stage cut the rows around the macros and their
@@ -30,75 +33,86 @@ set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
 set core [$block getCoreArea]
 set row_height [ord::microns_to_dbu 0.27]
 set stretches {}
-set free_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] - [$box xMin] <= $channel} continue
   dict lappend stretches [expr {([$box yMin] - [$core yMin]) / $row_height}] [list [$box xMin] [$box xMax]]
-  set free_area [expr {$free_area + double([$box xMax] - [$box xMin]) * $row_height}]
 }
 
-# GRID
-# Lines of points at an even pitch from south to north, about as far apart as the points
-# on them. Each line takes a share of the groups in proportion to the free row length
-# that it crosses, largest remainders first, and spaces them evenly along that length.
-set pitch [expr {sqrt($free_area / $groups)}]
-set height [expr {[$core yMax] - [$core yMin]}]
-set lines [expr {max(1, round($height / $pitch))}]
-set line_rows {}
-set line_lengths {}
-set total 0
-for {set line 0} {$line < $lines} {incr line} {
-  set index [expr {int(($line + 0.5) * $height / $lines / $row_height)}]
-  set length 0
-  if {[dict exists $stretches $index]} {
-    foreach stretch [dict get $stretches $index] { incr length [expr {[lindex $stretch 1] - [lindex $stretch 0]}] }
-  }
-  lappend line_rows $index
-  lappend line_lengths $length
-  incr total $length
-}
-if {$total == 0} { error "no free rows for spare groups" }
-
-set shares {}
-set remainders {}
-set given 0
-for {set line 0} {$line < $lines} {incr line} {
-  set quota [expr {double($groups) * [lindex $line_lengths $line] / $total}]
-  lappend shares [expr {int($quota)}]
-  lappend remainders [list $line [expr {$quota - int($quota)}]]
-  incr given [expr {int($quota)}]
-}
-foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$groups - $given - 1}]] {
-  lset shares [lindex $entry 0] [expr {[lindex $shares [lindex $entry 0]] + 1}]
-}
-
-set points {}
-for {set line 0} {$line < $lines} {incr line} {
-  set share [lindex $shares $line]
-  set index [lindex $line_rows $line]
-  set y [expr {[$core yMin] + $index * $row_height}]
-  if {$share == 0} continue
-  set row [lsort -integer -index 0 [dict get $stretches $index]]
-  for {set point 0} {$point < $share} {incr point} {
-    set along [expr {int(($point + 0.5) * [lindex $line_lengths $line] / $share)}]
-    foreach stretch $row {
-      lassign $stretch west east
-      if {$along < $east - $west} {
-        lappend points [list [expr {$west + $along}] $y]
-        break
-      }
-      set along [expr {$along - ($east - $west)}]
+# LOGIC CELLS
+# Centres of the globally placed logic on the free stretches. Macros, taps, tie cells and
+# fill are other classes. The logic in the pin channels is left out, because no group
+# can stand there, and the groups at the channels' ends serve it.
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set index [expr {([$box yMin] - [$core yMin]) / $row_height}]
+  if {![dict exists $stretches $index]} continue
+  foreach stretch [dict get $stretches $index] {
+    lassign $stretch west east
+    if {$x >= $west && $x <= $east} {
+      lappend cells [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+      break
     }
   }
 }
-if {[llength $points] != $groups} { error "[llength $points] grid points for $groups spare groups" }
+if {[llength $cells] < $groups} { error "[llength $cells] placed logic cells for $groups spare groups" }
+
+# PARTS
+# The logic is cut in two, across the longer side, with the cells shared in proportion to
+# the groups that each side gets, until every part holds one group's share. A group then
+# stands at the median point of its part, so empty corners of the core get none.
+proc bisect {west south east north groups cells} {
+  if {$groups == 1} { return [list $cells] }
+  set first [expr {$groups / 2}]
+  set axis [expr {$east - $west >= $north - $south ? 0 : 1}]
+  set cells [lsort -integer -index $axis $cells]
+  set split [expr {[llength $cells] * $first / $groups}]
+  set cut [lindex $cells $split $axis]
+  set low [lrange $cells 0 [expr {$split - 1}]]
+  set high [lrange $cells $split end]
+  set rest [expr {$groups - $first}]
+  if {$axis == 0} {
+    return [concat [bisect $west $south $cut $north $first $low] [bisect $cut $south $east $north $rest $high]]
+  }
+  return [concat [bisect $west $south $east $cut $first $low] [bisect $west $cut $east $north $rest $high]]
+}
+set parts [bisect [$core xMin] [$core yMin] [$core xMax] [$core yMax] $groups $cells]
+
+# Each median point moves to the nearest place on a free stretch that holds the whole group.
+set points {}
+set largest_move 0.0
+foreach part $parts {
+  set middle [expr {[llength $part] / 2}]
+  set x [lindex [lsort -integer -index 0 $part] $middle 0]
+  set y [lindex [lsort -integer -index 1 $part] $middle 1]
+  set best {}
+  dict for {index row} $stretches {
+    set row_y [expr {[$core yMin] + $index * $row_height}]
+    foreach stretch $row {
+      lassign $stretch west east
+      set lowest [expr {$west + $group_width / 2}]
+      set highest [expr {$east - $group_width / 2}]
+      if {$lowest > $highest} continue
+      set along [expr {min(max($x, $lowest), $highest)}]
+      set distance [expr {hypot($along - $x, $row_y + $row_height / 2 - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $along $row_y] }
+    }
+  }
+  if {$best eq ""} { error "no free row stretch holds a spare group" }
+  lappend points [lrange $best 1 2]
+  set largest_move [expr {max($largest_move, [lindex $best 0])}]
+}
 set microns [$block getDbUnitsPerMicron]
-puts [format "spares: %d groups on %d lines %.2f um apart, %s to a line" $groups $lines \
-  [expr {double($height) / $lines / $microns}] [join $shares " "]]
+set counts [lmap part $parts {llength $part}]
+puts [format "spares: %d groups over %d logic cells on free rows, %d to %d cells a part, moved at most %.2f um to a free row" \
+  $groups [llength $cells] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] \
+  [expr {$largest_move / $microns}]]
 
 # GROUPS
-# The cells of a group stand side by side at their grid point and the legalizer settles
+# The cells of a group stand side by side at their point and the legalizer settles
 # them. The gates and tie cells are dont_touch, so that repair keeps them. The flop is
 # not: the tree builder must connect its clock pin, which a dont_touch cell refuses. Its
 # clock is the core tree's root, so it is clocked and timed like the other registers.
