@@ -259,6 +259,7 @@ module output_engine
 
   logic                 skid_valid;
   logic [WORD_BITS-1:0] skid_data;
+  logic                 skid_taken;
   word_info_t           out_info;
 
   skid_fifo #(
@@ -272,6 +273,7 @@ module output_engine
     .read_valid  (skid_valid),
     .read_data   (skid_data),
     .read_ready  (out_ready),
+    .read_taken  (skid_taken),
     .count       (skid_count)
   );
 
@@ -287,17 +289,22 @@ module output_engine
   assign out_error = out_info.error;
   assign out_llid = out_info.llid;
 
+  // FRAME COMPLETION
+  // out_ready must not reach these flops, so the word on the pins is copied
+  // every cycle and the skid FIFO reports a cycle later whether it left.
+  logic                    sent_last;
+  logic                    sent_error;
+  logic [CONTEXT_BITS-1:0] sent_context;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_done <= 1'b0;
-      frame_done_context <= '0;
-      frame_done_error <= 1'b0;
-    end else begin
-      frame_done <= out_valid & out_ready & out_info.last;
-      frame_done_context <= out_info.context_index;
-      frame_done_error <= out_info.error;
-    end
+    sent_last <= out_info.last;
+    sent_error <= out_info.error;
+    sent_context <= out_info.context_index;
   end
+
+  assign frame_done = skid_taken & sent_last;
+  assign frame_done_context = sent_context;
+  assign frame_done_error = sent_error;
 
   // ASSERTIONS
   read_returns_in_step: assert property (@(posedge clk) disable iff (!rst_n)
