@@ -28,6 +28,11 @@ RESET_PS = 100_000
 ACCESS_PS = 25_000
 LATENCY_LIMIT = (3, 24)
 NOMINAL = ref.RX_PERIOD_FS
+# A nominal rx period is exactly four core periods at 640 ps, so each channel would keep one
+# crossing phase for a whole run. The runs therefore set the rx clocks off nominal by different
+# amounts. rx0 slides one core period against core_clk in 16.4 us and rx1 in 12.6 us.
+RX0 = NOMINAL + 100   # -39 ppm
+RX1 = NOMINAL - 130   # +51 ppm
 FAST = 2_559_744
 SLOW = 2_560_256
 EPOCH_PS = 1024 * NOMINAL // 1000
@@ -46,7 +51,7 @@ FOREIGN = (0x7A01, 0x7B02, 0x7C03)
 
 # CASE BUILDER
 class Case:
-    def __init__(self, name, epochs, skew_ps=0, lagging=1, periods=(NOMINAL, NOMINAL), first_sequence=0x0100,
+    def __init__(self, name, epochs, skew_ps=0, lagging=1, periods=(RX0, RX1), first_sequence=0x0100,
                  traffic_ps=TRAFFIC_PS, phases=(400_000, 1_300_000), seed=1, epam_period=1024):
         self.name = name
         self.timeline = ref.Timeline(epochs, first_sequence=first_sequence, epam_period=epam_period,
@@ -764,8 +769,8 @@ def alignment_b():
 
     slow = edge_of(case, 0, 4, 500)
     fast = edge_of(case, 0, 6, 500)
-    case.run.period_changes += [(0, slow, 2_816_000), (0, slow + 600, NOMINAL),
-                                (0, fast, 2_304_000), (0, fast + 600, NOMINAL)]
+    case.run.period_changes += [(0, slow, 2_816_000), (0, slow + 600, RX0),
+                                (0, fast, 2_304_000), (0, fast + 600, RX0)]
     case.at(case.position_ps(0, 4, 500) + 1_000_000)
     case.read(ref.REG_STATUS, 0, 5, note="after the overflow")
     case.read(ref.REG_HIGH_WATER, 16, 9, expect=(256, 256), note="deskew 1 full")
@@ -1099,16 +1104,23 @@ def resets():
     rejoin_check(case, lead[9] + 1_000_000)
 
     # a reset asserted in each core cycle of a quantum's crossing from rx to core
+    # Step k comes k core cycles and (4k + 1)/28 of a period after the first core_clk edge that
+    # follows the rx edge launching its quantum. The seven steps then meet seven phases of core_clk,
+    # clear of both its edges, and seven phases of the rx clock. core_clk rises at (n + 1/2) periods.
+    def crossing_ps(channel, edge, step):
+        period = ref.CORE_PERIOD_FS
+        launch_fs = case.run.phases_fs[channel] + edge * case.run.periods_fs[channel]
+        core_edge = (launch_fs - period // 2) // period + 1 + step
+        return ((2 * core_edge + 1) * period // 2 + (4 * step + 1) * period // 28) // 1000
+
     for channel, epoch in ((0, 10), (1, 11)):
         edge = edge_of(case, channel, epoch, 300)
-        edge_ps = (case.run.phases_fs[channel] + edge * case.run.periods_fs[channel]) // 1000
         for step in range(7):
-            case.at(edge_ps + 300_000 * step + (ref.CORE_PERIOD_FS * step) // 1000)
+            case.at(crossing_ps(channel, edge + 117 * step, step))
             case.reset("rx%d" % channel, length)
     edge = edge_of(case, 0, 12, 300)
-    edge_ps = (case.run.phases_fs[0] + edge * case.run.periods_fs[0]) // 1000
     for step in range(7):
-        case.at(edge_ps + 800_000 * step + (ref.CORE_PERIOD_FS * step) // 1000)
+        case.at(crossing_ps(0, edge + 313 * step, step))
         case.reset("core", length)
         case.configure(llids)
     rejoin_check(case, lead[16] + 200_000)

@@ -82,7 +82,7 @@ module reset_x_tb;
 
   // CLOCKS
   // The rx clocks run at the two ends of their tolerance.
-  initial forever #355.55 core_clk = ~core_clk;
+  initial forever #320.0 core_clk = ~core_clk;
   initial forever #1279.85 rx_clk[0] = ~rx_clk[0];
   initial begin
     #611.0;
@@ -177,7 +177,7 @@ module reset_x_tb;
 
     fork
       begin
-        #(RESET_LENGTH + 2000 * 711.1);
+        #(RESET_LENGTH + 2000 * 640.0);
         $fatal(1, "RESET X FAIL watchdog: the run did not finish");
       end
     join_none

@@ -93,7 +93,7 @@ module scan_shift_tb;
   // FUNCTIONAL CLOCKS AND INPUTS
   // The root muxes select scan_clk, so the functional clocks and inputs run freely to
   // show that nothing they drive reaches a chain.
-  initial forever #355.55 core_clk = ~core_clk;
+  initial forever #320.0 core_clk = ~core_clk;
   initial forever #1279.85 rx_clk[0] = ~rx_clk[0];
   initial begin
     #517.0;
