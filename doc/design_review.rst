@@ -463,3 +463,96 @@ meets a write-one clear is given in the Grayling-MCRS interface document, sectio
 Where requests meet. out_llid is the context's tag and cannot show which of two
 contexts took a frame, so the bench reads the drained bits and the drop counters
 instead.
+
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 lays the release 1.2 function out anew for a core clock of 1562.5 MHz
+(640 ps). Before the review, the release 1.2 bench was run at 640 ps, which found the
+first row. The plan was then reviewed once by reading, against the requirements, the
+plan and the limits of the new grade, for faults in ordinary operation, at limits and
+mode changes, and against the budgets. Its five findings are rows 37 to 41. Row 42
+was found by the regenerated cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - The EPAM hold and the lone join wait 880 core cycles, which is 625.8 ns
+       at 711.1 ps but 563.2 ns at 640 ps, less than the 600 ns of skew. In the
+       ppm and skew run channel 1 never joins (0 of 256 frames delivered, 141
+       dropped for a loss), and four more runs fail on the same rule.
+     - Serious
+     - Every count that the RTL keeps for a time is derived from one period
+       constant in the RTL package, which the reference model reads: the hold
+       is 978 cycles and the stop timeout 18. The hold's window at 640 ps is
+       938 to 982 cycles, so the 1,024-cycle alternative is struck. Elaboration
+       stops on a counter too narrow for its count.
+     - the bench at 640 ps (failing lines in the run record Release 2.0 trial
+       at 640 ps), four planted faults on the counts
+   * - 38
+     - Every path loses 69 ps, so out_ready (+45.6 ps at release 1.2) comes to
+       about -23 ps and the configuration inputs to about -2 ps. Registering
+       out_ready would let the stream register move on at an edge at which
+       the bridge held ready low, and the backpressure run would fail.
+     - Serious
+     - out_ready drives only the stream register's select between two values
+       prepared from flops, and the rest of the output follows a registered
+       copy. The skid FIFO keeps four entries behind the stream register,
+       since it releases an entry in the cycle after the take and no longer
+       counts it then (specification, Skid FIFO depth); the plan's extra entry
+       was not needed. The configuration inputs close by sizing and placement.
+     - backpressure, make port-timing
+   * - 39
+     - At 640 ps a nominal rx period is exactly four core periods, so with the
+       cases' nominal rx clocks 11 of the 12 runs keep one crossing phase per
+       channel, and the resets run's crossing steps test one alignment.
+     - Moderate
+     - The cases are regenerated at 640 ps by the testbench's author, with
+       rx0_clk at 2,560,100 fs and rx1_clk at 2,559,870 fs, and the crossing
+       resets at seven phases of both clocks. The run record compares every
+       case with release 1.2's.
+     - resets and the regenerated cases (run record Release 2.0 test cases
+       at 640 ps)
+   * - 40
+     - The lock now holds the release 1.2 testbench and the new limits, so no
+       earlier commit passes the lock check beside the locked files.
+     - Moderate
+     - The fold of the release 1.2 patch set is the first commit after the
+       lock change. Releases 1.0 to 1.2 are rebuilt from their own commits in
+       a clean clone, against their own limits, as the README says.
+     - signoff run --only lock,design,bench on the fold commit
+   * - 41
+     - Release 1.1 aimed its outline at 61.5% and landed at 61.57%, and the ECO
+       took it to 61.81%. An outline derived at 62% would be out of the band
+       after the first repair.
+     - Moderate
+     - The release 2.0 outline is derived from the first routed layout at the
+       frozen RTL, aimed at 61.5% routed in a 2:1 rectangle.
+     - make check-outline at freeze and at release
+   * - 42
+     - A frame that starts with /S/ in lane 4 sets a pending preamble skip. If a
+       deskew overflow flushes the rest of that frame, the skip stays pending,
+       and the next frame of the context that starts with /S/ in lane 0 is
+       discarded up to its /T/ without being counted.
+     - Serious
+     - A control /S/ in lane 0 opens a new frame even while a skip is pending
+       (specification, Payload decoding).
+     - alignment_b with the regenerated cases
+
+Lesser points went straight into the plan and the documents: an SRAM read leaves
+about 260 ps, not 290, once the clock-path OCV is charged; the latency bound at the
+ports is recomputed in ns and stays within release 1.2's 24.8 ns; removing the ECO
+stage touches the tool files, so it went in a commit of its own; the six planted
+faults of the duplicate-LLID logic moved to the new configuration. Not accepted: the
+cells limit lets 225,000 cells pass. The size check allows 1.5 times the setting of
+150,000, twice the planned 75,000, because synthesis settings alone move the count by
+half; the planned size is held by the project's own count of routed logic cells, which
+the README reports against 75,000.

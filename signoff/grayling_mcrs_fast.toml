@@ -94,3 +94,22 @@ fails = "bench"
 [[fault]]
 patch = "signoff/faults/halves_not_paired.patch"
 fails = "bench"
+
+# FAULTS IN THE CYCLE COUNTS
+# The counts derived from the core period: the counts of the 711.1 ps grade, a hold
+# under the skew, a hold over the deskew budget, and a stop timeout of one rx period.
+[[fault]]
+patch = "signoff/faults/period_of_slow_grade.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/hold_under_skew.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/hold_over_budget.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/stall_one_rx_period.patch"
+fails = "bench"
