@@ -15,7 +15,8 @@ module merger_lane_decode
   output logic            whole_stop_is_start,
   output logic            whole_lane_error,
 
-  // Lanes 4 to 7, when lanes 0 to 3 still hold preamble
+  // Lanes 4 to 7, when lanes 0 to 3 still hold preamble. /S/ in lane 0 stops
+  // this view ahead of lane 4, because it is never preamble.
   output logic [3:0][3:0] upper_select,       // [byte][lane - 4]
   output logic            upper_stop,
   output logic            upper_stop_is_start,
@@ -109,7 +110,7 @@ module merger_lane_decode
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      upper_open[k] = 1'b1;
+      upper_open[k] = ~is_start[0];
       for (int m = 0; m < k; m++) begin
         upper_open[k] = upper_open[k] & ~is_stop[m+4];
       end
@@ -123,7 +124,7 @@ module merger_lane_decode
       end
     end
 
-    upper_stop          = |is_stop[7:4];
+    upper_stop          = is_start[0] | (|is_stop[7:4]);
     upper_stop_is_start = |(upper_first_stop & is_start[7:4]);
     upper_lane_error    = |(upper_region & ctrl[7:4]);
   end

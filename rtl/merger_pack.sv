@@ -77,7 +77,7 @@ module merger_pack
   assign stop          = skip ? upper_stop : whole_stop;
   assign stop_is_start = skip ? upper_stop_is_start : whole_stop_is_start;
   assign lane_error    = skip ? upper_lane_error : whole_lane_error;
-  assign opens         = start_lane4 | (~skip & start_lane0);
+  assign opens         = start_lane4 | start_lane0;
 
   // MERGE
   // The quantum's bytes land at the fill position of a 24-byte window. Bytes
