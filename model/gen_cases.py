@@ -854,10 +854,11 @@ def override_stream(case, llid, stream_index, quantum):
 
 def cases():
     case = Case("cases", epochs=5, first_sequence=0x7FFE, phases=(400_000, 900_000), seed=61)
-    llids = [llid_of(i) for i in range(12)]
-    a, b, c, d, e, f, g, h, i, j, k, l = llids
+    llids = [llid_of(i) for i in range(14)]
+    a, b, c, d, e, f, g, h, i, j, k, l, m, n = llids
     case.configure(llids)
     timeline = case.timeline
+    dropped_other = ref.REG_COUNTERS + 11
 
     # preamble split between channels after /S/ in lane 4, and after /S/ in lane 0
     first = directed(case, a, [100])
@@ -917,10 +918,56 @@ def cases():
     override_stream(case, l, look_alike, ref.epam_quantum(timeline.sequence(2) + 1))
     override_stream(case, l, look_alike + 1, ref.header_quantum(l, 710, 20))
 
+    # /S/ in lane 4 closes an envelope, and the context's next quantum opens a frame in lane 0
+    directed(case, m, [100])
+    cut_short = preamble_only(case, m, lane=4)
+    carry(case, 0, 3, 20, m, cut_short, 1)
+    after_cut = directed(case, m, [200])
+    carry(case, 1, 3, 40, m)
+    case.at(case.position_ps(1, 3, 200))
+    case.read(dropped_other, expect=(2, 2), note="DROPPED_OTHER after the lane-0 /S/ with a skip pending")
+
+    # /S/ in lanes 0 and 4 of one quantum
+    directed(case, n, [120])
+    shared = preamble_only(case, n, lane=0)
+    upper = case.frame(n, 300, lane=4)
+    share_quantum(case, n, shared, upper)
+    case.envelope(0, 3, 300, n)
+    case.at(case.position_ps(0, 3, 500))
+    case.read(dropped_other, expect=(3, 3), note="DROPPED_OTHER after /S/ in lanes 0 and 4")
+
     case.at(case.epam_ps(0, 4) + 200_000)
     case.final_checks()
     case.build(case.now_ps + 200_000)
+    check_dropped(case, [cut_short, shared], "empty")
+    outcome = {item["frame"].ident: item for item in case.frames}
+    for frame in after_cut + [upper]:
+        item = outcome[frame.ident]
+        if item["status"] != "must" or item["data"] != frame.data or item["error"]:
+            raise ValueError("cases: frame %d of LLID %04x is %s (%s)" % (
+                frame.ident, frame.llid, item["status"], item["reasons"]))
     return case
+
+
+def preamble_only(case, llid, lane):
+    """A frame that ends after its /S/ quantum, with no data and no /T/."""
+    frame = case.frame(llid, 0, lane=lane, terminated=False)
+    stream = case.timeline.stream(llid)
+    del stream.lanes[8 * (frame.start_quantum + 1):]
+    frame.end_quantum = frame.start_quantum
+    return frame
+
+
+def share_quantum(case, llid, lower, upper):
+    """Moves the /S/ of 'upper' (lane 4) into the quantum of 'lower' (lane 0), after three preamble bytes."""
+    stream = case.timeline.stream(llid)
+    first = 8 * lower.start_quantum
+    if upper.start_quantum != lower.start_quantum + 1 or upper.start_lane != 4:
+        raise ValueError("%s: frame %d does not follow frame %d in lane 4" % (case.name, upper.ident, lower.ident))
+    stream.lanes[first + 8:first + 12] = stream.lanes[first:first + 4]
+    del stream.lanes[first:first + 8]
+    upper.start_quantum -= 1
+    upper.end_quantum -= 1
 
 
 def config():

@@ -409,7 +409,7 @@ cases
      - 15.390
 
 Only the times move (at most 0.6 ns). The run has five epochs, too few for an extra
-quantum.
+quantum. The run later gained two cases, described in Starts in lanes 0 and 4.
 
 config
 ~~~~~~
@@ -604,11 +604,84 @@ a pending skip, as the model does, or the specification and the model adopt the
 RTL's reading, in which case a good frame is lost without a count. Until one of
 them changes, alignment_b fails.
 
+Starts in lanes 0 and 4
+-----------------------
+
+We added two payload-decoding cases to the cases run, in its empty epoch 3. Each has
+a context of its own (12 with LLID 0x0F7C, 13 with LLID 0x10B1), and the reference
+model gives every outcome. No loss is open in that epoch.
+
+* A pending skip met by a lane-0 /S/. Channel 0's envelope at position 20 carries a
+  100-byte frame and ends with /S/ in lane 4 of frame 26, which is active and
+  unpoisoned with a 4-byte skip pending. The context's next quantum, first in
+  channel 1's envelope at position 40, opens frame 27 (200 bytes) with /S/ in lane 0.
+  Frame 26 ends with no data bytes and is dropped, and frame 27 is delivered whole.
+* /S/ in lanes 0 and 4 of one quantum. In channel 0's envelope at position 300, after
+  a 120-byte frame, one quantum holds /S/ in lane 0 (frame 29), three preamble bytes
+  and /S/ in lane 4 (frame 30, 300 bytes). Frame 29 ends at lane 4 with no data bytes
+  and is dropped, and frame 30 is delivered whole.
+
+A read of DROPPED_OTHER after each case expects exactly 2 and then 3 (the run's
+earlier empty frame counts one). The final reads expect DROPPED_OTHER 3 and
+delivered_good 18. The generator also checks that frames 26 and 29 are dropped as
+empty and that frames 27 and 30 keep their bytes. The other eleven runs regenerate
+byte for byte.
+
+.. list-table:: cases run
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Before
+     - With the two cases
+   * - Frames (must / never / maybe)
+     - 24 (19 / 5 / 0)
+     - 30 (23 / 7 / 0)
+   * - Register writes
+     - 25
+     - 29
+   * - Register reads with an expected range
+     - 28
+     - 32
+   * - Status, drop-list, tally and latency checks
+     - 1
+     - 1
+   * - Quanta at the pins, rx0 / rx1
+     - 6,585 / 6,585
+     - 6,585 / 6,585
+   * - End of run (us)
+     - 15.390
+     - 15.440
+
+The specification (section Payload decoding) says that /S/ in lane 0 is never
+preamble, but says nothing of /S/ in lane 4 inside the preamble of a lane-0 frame,
+and its rule that the seven bytes after /S/ are skipped without a check would hide
+it. The model opens frame 30, and so does the RTL.
+
+On the current RTL (commit 4e778d9) the sign-off bench passed 17 of 18 items, in
+35.0 s of simulation for the twelve runs (34.8 s before). The first case passes, and
+every run but cases passes, alignment_b included. The RTL delivers frames 28 and 30
+whole in the second case, but does not count frame 29::
+
+  BENCH FAIL register 01b field DROPPED_OTHER_after_/S/_in_lanes_0_and_4 = 2, expected 3..3 (at 12902.720 ns)
+  BENCH FAIL register 01b field dropped_empty_or_disable = 2, expected 3..3 (at 14819.520 ns)
+  RUN SUMMARY frames_sent=30 frames_received=23 in_order=23 slipped_buffers=0 ...
+
+With the planted fault upper_view_after_lane0_start applied to a copy of the RTL, the
+lanes-4-to-7 view stays open after the lane-0 /S/ of the first case. Frame 26 takes
+the last four preamble bytes of frame 27 as data and leaves as a good 4-byte frame.
+Only the cases run fails, with five failures, the first two being::
+
+  BENCH FAIL LLID 0f7c delivered 4 bytes (error 0, crc 8695439d, starts d5555555) matching no expected frame (at 11737.920 ns)
+  BENCH FAIL register 01b field DROPPED_OTHER_after_the_lane-0_/S/_with_a_skip_pending = 1, expected 2..2 (at 12134.080 ns)
+
 Not checked
 -----------
 
 * The bench ran with one seed, on RTL only. The gate-level, coverage, mutant and
-  planted-fault checks have not run with the new cases.
+  planted-fault checks have not run with the new cases. The planted fault of the
+  lane-0 /S/ was tried with a bench run on a patched copy, not by the sign-off
+  fault check.
 * tb/reset_x_tb.sv and tb/scan_shift_tb.sv now clock core_clk at 640 ps. No routed
   netlist of release 2.0 exists yet, so we ran both with the simulator on the
   release 1.2 routed netlist, without timing. Both passed (89 core cycles checked in

@@ -113,3 +113,10 @@ fails = "bench"
 [[fault]]
 patch = "signoff/faults/stall_one_rx_period.patch"
 fails = "bench"
+
+# FAULT IN THE PAYLOAD DECODING
+# The lanes-4-to-7 view of a context with a pending preamble skip must close at a
+# lane-0 /S/.
+[[fault]]
+patch = "signoff/faults/upper_view_after_lane0_start.patch"
+fails = "bench"
