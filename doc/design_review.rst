@@ -473,7 +473,8 @@ Release 2.0 lays the release 1.2 function out anew for a core clock of 1562.5 MH
 first row. The plan was then reviewed once by reading, against the requirements, the
 plan and the limits of the new grade, for faults in ordinary operation, at limits and
 mode changes, and against the budgets. Its five findings are rows 37 to 41. Row 42
-was found by the regenerated cases.
+was found by the regenerated cases, and row 43 by reading the payload decoding
+against the reference model while row 42 was mended.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +547,16 @@ was found by the regenerated cases.
      - A control /S/ in lane 0 opens a new frame even while a skip is pending
        (specification, Payload decoding).
      - alignment_b with the regenerated cases
+   * - 43
+     - A quantum holds /S/ in lane 0 and in lane 4. The specification and the
+       reference model open a frame at lane 0 and end it empty at lane 4,
+       dropped and counted, but the RTL opened only the lane-4 frame and
+       counted nothing, so DROPPED_OTHER or DROPPED_LOSS fell one short.
+     - Minor
+     - The pack stage counts the empty lane-0 frame beside the old frame's
+       drop, and other drops queue as loss drops do. The context loop gains
+       no gate. The specification states the case.
+     - cases (/S/ in lanes 0 and 4 of one quantum)
 
 Lesser points went straight into the plan and the documents: an SRAM read leaves
 about 260 ps, not 290, once the clock-path OCV is charged; the latency bound at the

@@ -172,7 +172,7 @@ module merger
   logic [1:0]            pack_drop_loss_events;
   logic                  pack_drop_block;
   logic                  pack_drop_queue;
-  logic                  pack_drop_other;
+  logic [1:0]            pack_drop_other_events;
 
   // ==========================================================================
   // M0 PICK
@@ -535,7 +535,7 @@ module merger
     .drop_loss_events    (pack_drop_loss_events),
     .drop_block          (pack_drop_block),
     .drop_queue          (pack_drop_queue),
-    .drop_other          (pack_drop_other)
+    .drop_other_events   (pack_drop_other_events)
   );
 
   // The block manager removes the offered block in the cycle that uses it.
@@ -709,33 +709,48 @@ module merger
   end
 
   // DROP COUNTS
-  // Two loss drops can come in one cycle, so they queue and leave one a cycle.
+  // Up to three loss drops and two other drops can come in one cycle, so
+  // they queue and leave one a cycle.
   logic [1:0] loss_drop_events;
   logic [7:0] loss_drops_waiting;
   logic [8:0] loss_drops_total;
+  logic [1:0] other_drop_events;
+  logic [7:0] other_drops_waiting;
+  logic [8:0] other_drops_total;
 
-  assign loss_drops_total = {1'b0, loss_drops_waiting} + {7'd0, loss_drop_events};
+  assign loss_drops_total  = {1'b0, loss_drops_waiting} + {7'd0, loss_drop_events};
+  assign other_drops_total = {1'b0, other_drops_waiting} + {7'd0, other_drop_events};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loss_drop_events   <= 2'd0;
-      loss_drops_waiting <= 8'd0;
-      drop_loss          <= 1'b0;
-      drop_block         <= 1'b0;
-      drop_queue         <= 1'b0;
-      drop_other         <= 1'b0;
+      loss_drop_events    <= 2'd0;
+      loss_drops_waiting  <= 8'd0;
+      other_drop_events   <= 2'd0;
+      other_drops_waiting <= 8'd0;
+      drop_loss           <= 1'b0;
+      drop_block          <= 1'b0;
+      drop_queue          <= 1'b0;
+      drop_other          <= 1'b0;
     end else begin
-      loss_drop_events <= pack_drop_loss_events;
+      loss_drop_events  <= pack_drop_loss_events;
+      other_drop_events <= pack_drop_other_events;
       drop_loss  <= loss_drops_total != 9'd0;
       drop_block <= pack_drop_block;
       drop_queue <= pack_drop_queue;
-      drop_other <= pack_drop_other;
+      drop_other <= other_drops_total != 9'd0;
       if (loss_drops_total == 9'd0) begin
         loss_drops_waiting <= 8'd0;
       end else if (loss_drops_total > 9'd256) begin
         loss_drops_waiting <= 8'd255;
       end else begin
         loss_drops_waiting <= 8'(loss_drops_total - 9'd1);
+      end
+      if (other_drops_total == 9'd0) begin
+        other_drops_waiting <= 8'd0;
+      end else if (other_drops_total > 9'd256) begin
+        other_drops_waiting <= 8'd255;
+      end else begin
+        other_drops_waiting <= 8'(other_drops_total - 9'd1);
       end
     end
   end

@@ -50,7 +50,7 @@ module merger_pack
   output logic [1:0]              drop_loss_events,
   output logic                    drop_block,
   output logic                    drop_queue,
-  output logic                    drop_other
+  output logic [1:0]              drop_other_events
 );
 
   // MODES
@@ -286,16 +286,26 @@ module merger_pack
   end
 
   // DROPPED FRAMES
-  // A quantum can end one dropped frame and open another that starts
-  // poisoned, so loss drops come as a count of up to two.
+  // With /S/ in lanes 0 and 4 the lane-0 frame ends at lane 4 with no data.
+  // The next state holds only the lane-4 frame, and the lane-0 frame is
+  // counted here, so it adds nothing to the context loop. A quantum can
+  // therefore end up to three dropped frames.
   logic old_drop_loss;
   logic new_drop_loss;
+  logic old_drop_other;
+  logic empty_start;
+  logic empty_start_loss;
+  logic empty_start_other;
 
-  assign old_drop_loss    = touch & service_drop & enabled;
-  assign new_drop_loss    = touch & new_frame & starts_poisoned;
-  assign drop_loss_events = {1'b0, old_drop_loss} + {1'b0, new_drop_loss};
-  assign drop_block       = touch & live & block_missing;
-  assign drop_queue       = touch & live & ~block_missing & queue_blocked;
-  assign drop_other       = touch & ((service_drop & ~enabled) | (live & finish & empty));
+  assign old_drop_loss     = touch & service_drop & enabled;
+  assign new_drop_loss     = touch & new_frame & starts_poisoned;
+  assign old_drop_other    = touch & ((service_drop & ~enabled) | (live & finish & empty));
+  assign empty_start       = touch & new_frame & start_lane0 & start_lane4;
+  assign empty_start_loss  = empty_start & starts_poisoned;
+  assign empty_start_other = empty_start & ~starts_poisoned;
+  assign drop_loss_events  = {1'b0, old_drop_loss} + {1'b0, new_drop_loss} + {1'b0, empty_start_loss};
+  assign drop_other_events = {1'b0, old_drop_other} + {1'b0, empty_start_other};
+  assign drop_block        = touch & live & block_missing;
+  assign drop_queue        = touch & live & ~block_missing & queue_blocked;
 
 endmodule
