@@ -253,7 +253,7 @@ check-physical: check-gray check-clocks check-slvt check-outline spare-reach
 # A clean build to GDS and its views, the project's own checks on the layout, then one
 # whole run of the sign-off command, which records its figures. It runs outside CI. Every
 # step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views hold-buffers
+OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views hold-buffers port-timing
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views
