@@ -34,7 +34,7 @@ Output stream
 ==============  =====  =====  =========  ============================================
 Port            Dir    Width  Clock      Function
 ==============  =====  =====  =========  ============================================
-core_clk        in     1                 core clock, 1406.25 MHz
+core_clk        in     1                 core clock, 1562.5 MHz
 core_rst_n      in     1      async      core reset, active low
 out_valid       out    1      core_clk   a word is presented
 out_ready       in     1      core_clk   the bridge takes the word
@@ -110,32 +110,32 @@ uncertainty.
    * - core_rst_n
      - core_clk
      - input 0, 300 ps
-     - 389.8 ps
+     - 320.8 ps
      - mean arrival
    * - out_ready
      - core_clk
      - input 0, 320 ps
-     - 369.8 ps
+     - 300.8 ps
      - mean arrival
    * - out_valid, out_data, out_start, out_end, out_bytes, out_error, out_llid
      - core_clk
      - output 0, 320 ps
-     - 369.8 ps
+     - 300.8 ps
      - mean arrival
    * - cfg_in_valid, cfg_in_data, cfg_out_ready
      - core_clk
      - input 0, 300 ps
-     - 389.8 ps
+     - 320.8 ps
      - mean arrival
    * - cfg_in_ready, cfg_out_valid, cfg_out_data
      - core_clk
      - output 0, 300 ps
-     - 389.8 ps
+     - 320.8 ps
      - mean arrival
    * - scan_mode, scan_en, scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0, 300 ps
-     - 389.8 ps
+     - 320.8 ps
      - mean arrival
    * - scan_in[6], scan_out[6]
      - rx0_clk
@@ -203,8 +203,9 @@ drops frames and counts them. At line rate that happens after about 5 us.
 The uncontended latency, from the rxN_clk edge at which a frame's last quantum
 is at the pins to the core_clk edge at which the frame's first word is on
 out_data with out_valid high, is at most 3 rxN_clk cycles plus 24 core_clk
-cycles (24.8 ns). Uncontended means both channels joined, no skew, out_ready
-high, the store and queue empty and no bank conflict.
+cycles, 23.1 ns at 640 ps (release 1.2 allowed 24.8 ns at 711.1 ps).
+Uncontended means both channels joined, no skew, out_ready high, the store and
+queue empty and no bank conflict.
 
 
 Configuration packets
