@@ -243,7 +243,7 @@ check-clocks: $(FLOW_OUT)/final.gds
 check-slvt: $(FLOW_OUT)/final.gds
 	python3 scripts/check_physical.py slvt --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS)
 check-outline: $(FLOW_OUT)/final.gds
-	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --spare-groups $(SPARE_GROUPS)
+	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --spare-groups $(SPARE_GROUPS) --limits $(SIGNOFF_CONFIG)
 # Logic cells within reach of each spare group
 spare-reach: $(FLOW_OUT)/final.def
 	python3 scripts/spare_reach.py --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --groups $(SPARE_GROUPS)

@@ -67,6 +67,13 @@ to = ["u_core_rst_sync.chain", "u_rx0_rst_sync.chain", "u_rx1_rst_sync.chain"]
 modes = ["func"]
 reason = "each asynchronous reset is asserted at once and released through its own domain's synchronizer"
 
+# OUTLINE
+# Derived from the first routed layout at the frozen RTL, aimed at 61.5% routed in a
+# 2:1 core (specification, section Die): 556 rows, a die of 47,036 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 47100
+
 # FAULTS IN THE DUPLICATE-LLID LOGIC
 # The mutant draw over the whole design seldom lands in the release 1.2 logic (the lowest
 # index of several matches and the DUPLICATE_LLID register), so each of its rules has a
