@@ -180,3 +180,39 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 13,743 routed; 75,888 logic cells and 748 spares; 988 added, 169 removed
      - ``release_1_2_eco.rst``
+   * - Release 2.0 trial at 640 ps, release 1.2 layout and folded netlist
+     - timing only
+     - -39.0 (sign-off constraints in sta, extracted)
+     - -10,639
+     - not timed
+     - not routed again
+     - not routed again
+     - release 1.2's
+     - ``release_2_0_trial.rst``
+   * - Release 2.0 trials, optimizer priced for speed, spares by density (commit 943d0b3)
+     - detailed route
+     - -24.4
+     - -3,461
+     - +15.9
+     - not read
+     - 0
+     - 27,774 with macros and taps
+     - ``release_2_0_trial.rst``
+   * - Release 2.0, out_ready on the stream register's select (commit 629df0b)
+     - detailed route and sign-off slack
+     - +35.9 (sign-off +41.3)
+     - 0
+     - +15.9 (sign-off +14.8)
+     - not read
+     - 0
+     - not read
+     - ``release_2_0_trial.rst``
+   * - Release 2.0 first full pass at the frozen RTL (commit dcf124e)
+     - detailed route and whole sign-off run
+     - +16.0 (sign-off +14.8)
+     - 0
+     - +15.8 (sign-off +13.5)
+     - 0 (51 gcell edges over adjusted capacity, all with free tracks)
+     - 0
+     - 13,844 routed; 77,076 logic cells and 748 spares
+     - ``release_2_0_first_pass.rst``

@@ -4,71 +4,220 @@ Grayling-MCRS is the downstream multi-channel reconciliation block of a 50G-EPON
 It takes the envelope quanta of two PCS channels, each on its own recovered clock,
 checks every envelope header, aligns the channels on their EPAMs and rebuilds the
 frames of each LLID in order, out on a 128-bit valid/ready stream. It is one flat
-level, `grayling_mcrs`, in ASAP7 at a core clock of 1406.25 MHz, with 14 SRAM macros.
-The specification, interface, review table and integration notes are in `doc/`.
+level, `grayling_mcrs`, in ASAP7 with 14 SRAM macros. Head is release 2.0, a speed
+grade at a core clock of 1562.5 MHz (640 ps). Releases 1.0 to 1.2 run at 1406.25 MHz
+and are rebuilt from their own commits. The specification, interface, review table
+and integration notes are in `doc/`.
 
-![Release 1.2 routed layout: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange, signal pins in red on the south edge, and in magenta the cells that the release 1.2 ECO added](doc/layout_release_1_2.png)
-
-## Releases and how to rebuild them
-
-Head is on its way to release 2.0, the release 1.2 function laid out anew for a core
-clock of 1562.5 MHz. The release 1.2 patch set is folded into the tree (rtl/, tb/,
-model/, tests/, design.json), so head no longer builds the ECO, and each earlier
-release is rebuilt from its own commit in a clean clone, where it is judged against
-the 1406.25 MHz limits of that commit:
-
-| Release | Commit | Rebuild in a clean clone of that commit | Judged against |
-|---|---|---|---|
-| 1.0 | `99903a5` | `make signoff` | `signoff/grayling_mcrs.limits.toml` at 1406.25 MHz |
-| 1.1 | `54d45e7` | `make signoff` | `signoff/grayling_mcrs.limits.toml` at 1406.25 MHz |
-| 1.2 | `4c464f2` | `make signoff`, which first rebuilds release 1.1 from the unchanged tree and checks its DEF's checksum, then builds the ECO on it (`make functional-eco`) | `signoff/grayling_mcrs.limits.toml` at 1406.25 MHz |
+![Release 2.0 first full pass, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, signal pins in red on the south edge](doc/layout.png)
 
 ## Status
 
-**Release 1.2 is commit `4c464f2`.** It is the release 1.1 routed database with one
-functional change made as an ECO: an envelope whose LLID matches two enabled contexts
-goes to the lower index, and software sees the duplicate in a new register.
-`make signoff`, run as one piece in a clean clone of that commit (144 minutes),
-rebuilt release 1.1 (its final DEF matched the recorded checksum, and its whole run
-gave SIGNOFF PASS again, 27 passed), built release 1.2 on it with every own check of
-both layouts passing, and ran one whole `signoff run signoff/grayling_mcrs_eco.toml`,
-which gave **SIGNOFF PASS** (29 passed, run record Release 1.2 ECO). `signoff run signoff/grayling_mcrs_eco.toml --release` on the same build
-also gave **SIGNOFF PASS** (30 passed, nothing open, 50 minutes). Release 1.2 is
-signed off.
-The lock check had nothing to compare in the clone; `signoff lock` in the working
-checkout passed. Figures that rest on the SRAMs' typical-only views (timing through
-them, power and IR drop) are estimates.
+**Release 2.0 is at its first full pass, not signed off.** It is the release 1.2
+function, with its 63 contexts and register map, laid out anew for core_clk at 640 ps
+and judged by `signoff/grayling_mcrs_fast.toml` against the locked limits of the
+1562.5 MHz grade. The RTL is frozen at commit `577f504`. The layout of commit
+`dcf124e` (the frozen RTL, routed, filled, with GDS and hand-off views) was judged by
+one whole sign-off run and by every own check. The figures below come from that
+layout and those runs unless a row says otherwise. Figures that rest on the SRAMs'
+typical-only views (timing through them, power and IR drop) are estimates.
 
-**Release 1.1 is commit `54d45e7`, signed off** in the modes func and shift at the
-SS, TT and FF corners. `make signoff`, run as one piece in a clean clone of that
-commit, rebuilt the level from a clean build to GDS and its hand-off views, passed
-every own check and ran one whole `signoff run signoff/grayling_mcrs.toml`, which
-gave SIGNOFF PASS (27 passed, run record Release 1.1 sign-off, 75 minutes).
-`signoff run signoff/grayling_mcrs.toml --release` on the same build gave
-SIGNOFF PASS as well (28 passed, nothing open, 42 minutes). The lock check had nothing to compare in the clone; `signoff lock`
-in the working checkout passed. The figures below come from that run and that layout
-unless a row says otherwise. Figures that rest on the SRAMs' typical-only views
-(timing through them, power and IR drop) are estimates. The RTL is frozen at commit
-`bc01078`, at 63 contexts.
+One whole `signoff run signoff/grayling_mcrs_fast.toml --record` on that layout, in
+func and shift at SS, TT and FF, gave **SIGNOFF FAIL: 28 passed, failed: electrical**
+(54 minutes; run record Release 2.0 first full pass). The one failing item is the
+slew at SS in both modes on 19 pins of one rebuffered scan-enable branch, 357.3 ps
+against 320 ps. Every other check passed, slack included: setup +14.8 ps (func, SS),
+hold +13.5 ps (shift, FF), bench 18 of 18, gate-level 24 of 24, mutants 28 of 30 and
+19 of 20, planted faults 11 of 11, DRC, LVS, IR drop, the lock (3 of 3) and the
+goals. The run used the working checkout's build of commit `dcf124e`, made by `make
+final views` from committed files, not a clean clone; `make signoff` in a clean clone
+has not been run for release 2.0.
 
-`.ci/run` passed in a clean clone of commit `df736f8` with an empty HOME in 16
-minutes; its mutants check there caught 28 of 30 and 19 of 20. `signoff run --only
-gatesim` on that clone's build then passed 22 of 22 items with the cases of
-`a8cfb44`.
+Own checks on that layout (`make -k` of the `OWN_CHECKS` of `make signoff`, commit
+`dcf124e`): every one passes but `check-clocks`, which fails on scan_clk in shift at
+SS, 392.3 ps of insertion against 380 ps (latest sink the clock pin of bank 0; the
+core tree in func reaches 370.4 ps there). This is listed in `signoff/pending`
+(`scan_clk_insertion`) and left to closure.
 
-Commit `40c94b2`, after the release, added two checks with the design, constraints
-and layout unchanged: `make check-views` compares the SS and FF timing views, and the
-layout picture fails on a wrong count of macros or spare groups. `.ci/run` passed in
-a clean clone of `40c94b2` with an empty HOME in 17 minutes (mutants 28 of 30 and 19
-of 20), and its routed DEF is identical to the release build's. `make signoff` in
-another clean clone of `40c94b2` gave SIGNOFF PASS (27 passed) with every own check
-passing, the new one included, in 66 minutes, with the same recorded figures as the
-release run (run record Release 1.1 sign-off, section Checks added after the release).
+Outline: the first layout at the frozen RTL landed at 61.59% routed in a 2:1 core of
+299.70 x 149.85 um (die 46,871 um2). The outline for closure is derived from it,
+aimed at 61.5%: 556 rows, die 304.56 x 154.44 um (47,036 um2), and a die goal of
+47,100 um2 that is to join the grade's locked limits before closure (specification,
+section Die).
 
-Release 1.0 (commit `99903a5`, 48 contexts) stays buildable: `git checkout 99903a5`
-and `make signoff` rebuild it as its run record Release sign-off describes.
+Earlier releases stay signed off at 1406.25 MHz in their own commits: release 1.2 at
+`4c464f2` (SIGNOFF PASS, 29 passed; `--release` 30 passed), release 1.1 at `54d45e7`
+(SIGNOFF PASS, 27 passed; `--release` 28 passed) and release 1.0 at `99903a5`. Their
+records are in `runs/` (Release 1.2 ECO, Release 1.1 sign-off, Release sign-off).
 
-### What changed from release 1.1, and why
+## Releases and how to rebuild them
+
+The release 1.2 patch set is folded into the tree (commit `7d43a25`, which equals,
+file for file, the copy that `make eco-source` builds at `4c464f2`), so head no longer
+builds the ECO, and the 1406.25 MHz configuration left head with it. Each earlier
+release is rebuilt in a clean clone of its own commit and judged there against the
+1406.25 MHz limits of that commit (`signoff/grayling_mcrs.limits.toml`, still copied
+in from the lock but used by no configuration at head). Release 2.0 is judged against
+`signoff/grayling_mcrs_fast.limits.toml`.
+
+| Release | Commit | Core clock | Rebuild in a clean clone of that commit | Judged against |
+|---|---|---|---|---|
+| 1.0 | `99903a5` | 1406.25 MHz | `make signoff` | 1406.25 MHz limits |
+| 1.1 | `54d45e7` | 1406.25 MHz | `make signoff` | 1406.25 MHz limits |
+| 1.2 | `4c464f2` | 1406.25 MHz | `make signoff`, which first rebuilds release 1.1 from the unchanged tree and checks its DEF's checksum, then builds the ECO on it (`make functional-eco`) | 1406.25 MHz limits |
+| 2.0 (first pass) | head; RTL frozen at `577f504` | 1562.5 MHz | `make signoff` | 1562.5 MHz limits (`signoff/grayling_mcrs_fast.toml`) |
+
+### What changed from release 1.2, and why
+
+The plan's review found five faults (rows 37 to 41 of the design review table), and
+the regenerated cases and the reading around them two more (rows 42 and 43).
+
+- **Cycle counts from times.** The EPAM hold and lone join waited 880 core cycles,
+  563.2 ns at 640 ps, less than the 600 ns of skew, and five bench runs failed
+  (ppm_skew delivered 0 of 256 frames). The RTL package now holds the core period
+  (CORE_PERIOD_FS) and the times behind every count, which the reference model reads
+  too: the hold is 978 cycles (window 938 to 982 at 640 ps) and the stop timeout 18.
+  Elaboration stops on a counter too narrow for its count (run record Release 2.0
+  trial at 640 ps).
+- **out_ready.** At 640 ps it came to -23.3 ps on the release 1.2 layout. It now
+  drives only the stream register's select between two values prepared from flops,
+  and everything else follows a registered copy; the skid FIFO keeps its four
+  entries, because it stops counting a taken entry in the cycle after the take
+  (specification, Skid FIFO depth). Nothing changes at the pins.
+- **Physical means.** Every other failing class (counters, reset fan-out, lookup
+  encode, free-pool walker, context loop, configuration inputs) closed by sizing,
+  threshold voltage and placement once the router's optimizer was priced for speed
+  (`tools/layout_settings.tcl`). SLVT stays at 8.7% of logic cells.
+- **Cases.** At 640 ps a nominal rx period is four core periods, so the cases were
+  regenerated at the new period with rx0_clk at 2,560,100 fs and rx1_clk at
+  2,559,870 fs, and the resets run's crossing steps at seven phases of both clocks.
+  No frame, write or check was dropped (run record Release 2.0 test cases at 640 ps).
+- **Two decoding faults.** The new phases made a deskew flush leave a pending
+  preamble skip that hid the next frame's lane-0 /S/ (alignment_b lost a frame
+  uncounted); a lane-0 /S/ now always opens a frame. Reading that logic against the
+  model found that /S/ in lanes 0 and 4 of one quantum counted one drop too few; it
+  is counted now. The cases run tests both, and a planted fault covers the first.
+- **Spare groups** are placed by the density of the logic around them: every group
+  has 2,247 to 5,723 logic cells within 20 um (release 1.1: 0 to 5,723, 7 groups
+  under 500), and the picture shows each group's reach.
+- **Faults.** The six planted faults of the duplicate-LLID logic moved to the new
+  configuration, with four on the cycle counts and one on the decoding: the bench
+  catches 11 of 11.
+
+### Targets
+
+Release 2.0 figures come from the layout of commit `dcf124e` at the frozen RTL, its
+whole sign-off run and its own checks, unless a row names another run. Release 1.2
+figures (at 1406.25 MHz, against its own limits) come from the clean-clone `make
+signoff` of commit `4c464f2` and are given for comparison.
+
+| Target | Limit (1562.5 MHz grade) | Release 2.0 first pass (`dcf124e`) | Release 1.2 (`4c464f2`) | Run |
+|---|---|---|---|---|
+| Testbench runs, RTL and netlists | all pass | 12 of 12 at 640 ps, gate-level 24 of 24 items | 12 of 12 at 711.1 ps, 24 of 24 | whole sign-off run (bench, gatesim) |
+| Coverage, lines and branches | 90% | 99.4%, 99.0% | 99.6%, 99.2% | whole sign-off run |
+| Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off run |
+| Planted faults | all caught | 11 of 11 (duplicate LLIDs 6, cycle counts 4, decoding 1) | 6 of 6 | whole sign-off run (faults) |
+| Goodput of the sustained workload | 100% | 100% | 100% | bench run `workload` |
+| Frame latency, pins to first word | 3 rx + 24 core cycles (23.1 ns at 640 ps) | 15.8 ns | 17.5 ns (limit 24.8 ns) | bench run `workload` |
+| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 77,076 routed logic cells and 748 spares, 66,624 synthesized | 75,888 and 748, 65,579 | `make check-outline`, whole sign-off run |
+| Setup slack, all modes and corners | 0 ps | +14.8 ps (func, SS; estimate) | +37.3 ps | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +13.5 ps (shift, FF; estimate) | +12.3 ps | whole sign-off run |
+| Electrical (slew, capacitance, fanout) | within limits | **fails**: slew 357.3 ps against 320 ps on 19 pins | pass | whole sign-off run |
+| Port timing, setup SS / hold FF | 0 ps | out_ready +23.3 / +32.8, stream outputs +69.2 / +53.3, configuration inputs +13.5 / +22.1 ps | +45.6 / +28.7, +80.1 / +74.7, +67.4 / +19.8 | `make port-timing` |
+| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 187.1 ps, 34.5 ps | 162.3 ps, 27.2 ps | `make check-gray` |
+| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 47.3, 4.1, 2.3 ps | 26.7, 2.4, 2.7 ps | `make check-clocks` |
+| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 370.4, 183.3, 166.6 ps (SS) | 358.7, 183.0, 162.8 ps | `make check-clocks` |
+| scan_clk in shift, insertion and skew | 380 ps, 60 ps | **392.3 ps**, 47.3 ps (SS); 233.9 ps, 34.4 ps (FF) | 368.8, 35.8 ps (SS) | `make check-clocks` |
+| SLVT share of logic cells | 28% | 8.68% | 6.03% | `make check-slvt` |
+| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal | 61.59%, 2.0000, 46,871 um2 (derived goal 47,100 um2) | 61.81%, 46,541 um2 (goal 47,200) | `make check-outline` |
+| Spare groups' reach, logic cells within 20 um | at least 500 each | 2,247 to 5,723 | 0 to 5,723 (grid, release 1.1 placement) | `make spare-reach` |
+| Static IR drop per rail | 3% | 2.20% VDD, 1.61% VSS (estimate) | 1.96%, 1.52% | whole sign-off run |
+| Power | none | 126.6 mW (estimate) | 116.8 mW | whole sign-off run |
+| DRC | 0 | 0 router markers, 0 sign-off violations | 0, 0 | flow, whole sign-off run |
+| Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points | proved, 1,991 | `make equiv` |
+| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass; six core chains of 3,430 or 3,431 flops, two of 671 | 8 pass | `make scan-shift` |
+| Control outputs after reset | never unknown | pass | pass | `make reset-x` |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 75 and 107 unconstrained, all named or blocked; FF view at most 0.692 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 112; 0.668; 393 of 393 | `make check-views` |
+| Hold buffers | none | 2,609, of which 1,074 on scan hops | 2,183, 899 | `make hold-buffers` |
+
+Closed for release 2.0: the fold of release 1.2 and the new configuration, the cycle
+counts derived from one period constant with their derivations, the regenerated cases
+and their comparison, the timing triage at 640 ps, the out_ready change and the two
+decoding corrections, review rows 37 to 43 each with its test or run, the layout at the
+frozen RTL through routing, fill, GDS and views, spare groups by logic density, the
+outline derived for closure, and the own checks listed above.
+
+Open, listed in `signoff/pending` with their figures:
+
+- `slew_scan_enable`: electrical slew of the whole run, 19 pins, worst 357.3 ps
+  against 320 ps at SS, on a scan-enable branch that setup repair rebuffered with an
+  INVx1 driving ten inverters. To be mended by a scripted ECO stage at closure.
+- `scan_clk_insertion`: `make check-clocks`, scan_clk in shift at SS reaches 392.3 ps
+  against the specification's 380 ps, at the clock pin of bank 0 (core_clk in func
+  370.4 ps there). Left to closure.
+- `mutant_survivors`: three mutants survive, each without effect at any port or
+  register under legal inputs (the reset value of the core-state synchronizer's
+  second stage, the rx running flag stuck on in the elastic buffer's write window,
+  and one outstanding counter's increment ignoring the first edge of a reset, argued
+  from the RTL, not proved). Best figure 28 of 30 and 19 of 20.
+
+Misses and weaknesses, not failures of a check:
+
+- Release 2.0: the mutant draw lands in none of the new logic (the derived counts, the
+  lane-0 /S/ rule, the empty-frame count); eleven planted faults stand in for it. The
+  new other-drop queue's saturation branch is not reached by any run, like the loss
+  queue's (coverage 99.42% of lines, 99.03% of branches).
+- Release 2.0: the skid FIFO kept its depth, against the plan's extra entry; the
+  argument is in the specification and the backpressure run, and a random
+  comparison of the old and new FIFO found no difference, but no proof was run.
+- Release 2.0: a stale preamble skip after a flush can still hide lanes 0 to 3 of a
+  frame that is being discarded anyway; a lane-0 /S/ always ends it.
+- Release 2.0: logic in the SRAM pin channels lies more than 20 um from any spare
+  group, and groups may stand 4 um apart.
+- Release 2.0: the cases ran with one seed; the rx offsets sweep 0.9 to 4.7 core
+  periods a run, so the shortest runs see less than one full sweep on channel 0.
+- Release 2.0: the core tree's insertion at SS is 370.4 ps, 9.6 ps inside its limit,
+  and the scan_clk miss above comes from the same tree.
+
+
+- The kit's SDFH has an unconditional hold arc from CLK to D, so the functional D paths
+  keep a hold check in shift mode, and the shift hold pass pads the gated flops' D
+  paths too. Release 2.0 has 2,609 hold buffers: 1,256 functional, 1,074 on scan
+  hops, 274 at SRAM inputs and 5 at ports (`make hold-buffers`), not split further by
+  cause.
+- The scan clock chains are tuned at the slow corner only (release 2.0: 34.4 ps of
+  skew at FF, against 60).
+- From release 1.2: a DUPLICATE_LLID set meeting a write-one clear in the same cycle
+  (the set wins) cannot be aimed at from the ports and is not tested; a planted fault
+  that lets the clear win was not caught by the bench. The flag's latency after a
+  header is not checked, and the staged-enable case brackets the switching EPAM by
+  about 500 and 100 quanta only.
+- At a count of 64 the testbench's register-map probe at 0x140 would hit a context
+  register, and nothing in the RTL stops a count above 64 (MAX_CONTEXTS is unused).
+- The reference model's timer for a channel that joins alone restarts differently
+  from the RTL's. No run has shown a difference.
+- The abstract's obstructions are cut back around each pin and can end a few nm from a
+  block wire, relying on DESIGNRULEWIDTH, which the top's router must honour (seen at
+  cfg_out_data[2] in release 1.1; not examined again on the release 2.0 abstract,
+  whose chip-level trial routes all 393 pins). The trial routes signal pins only;
+  supply pins are checked by geometry, and no top-level grid was built.
+- The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
+  rule (several clocks), so shift mode rests on the scan shift simulation and the
+  crossings on the sign-off command. The four-state simulation runs one reset case,
+  with idle inputs.
+- The views' corner check compares the FF and SS views with each other, by ratio at
+  one table entry, and not with a flat timing of the block: a view wrong at both
+  corners alike, or off by less than the margin to 0.75, would pass it.
+- The shift-mode false paths rest on the scan shift simulation's assertion, which has
+  no delays; their hold margins rest on timing.
+- The bench's SRAM check in shift sees only the macros that the design reads while
+  shifting.
+
+
+### Earlier: what release 1.2 changed from release 1.1, and why
+
+The files and targets named in this section and the next are those of the
+releases' own commits (`4c464f2` and `54d45e7`).
 
 A review of release 1.1 found that the parsers send an envelope whose LLID matches two
 enabled contexts to the context whose index is the bitwise OR of theirs. That can be a
@@ -106,7 +255,7 @@ rows 32 to 36).
   goals (no start cell moved, at most 1,700 cells added) and six planted faults in the
   new logic that the bench must catch.
 
-### What changed from release 1.0, and why
+### Earlier: what release 1.1 changed from release 1.0, and why
 
 A review of release 1.0 as a block for chip integration found six faults, now rows
 20 to 25 of the design review table; the review of the release 1.1 plan added rows 26
@@ -134,107 +283,6 @@ to 29.
 - **Outline**: derived again at 63 contexts, 302.94 x 153.63 um, within the new die
   goal of 47,200 um2.
 
-### Targets
-
-Release 1.2 figures come from that clean-clone `make signoff` of commit `4c464f2` (its release 1.2 half) unless a row names another run; release 1.1
-figures from the clean-clone `make signoff` of commit `54d45e7` and the runs named in
-its record.
-
-| Target | Limit | Release 1.2 (commit `4c464f2`) | Release 1.1 (commit `54d45e7`) | Run |
-|---|---|---|---|---|
-| Testbench runs, RTL and netlists | all pass | 12 of 12, gate-level 24 of 24 items | 11 of 11, gate-level 22 of 22 items | whole sign-off run (bench, gatesim) |
-| Coverage, lines and branches | 90% | 99.6%, 99.2% | 99.3%, 99.0% | whole sign-off run |
-| Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 (19 of 20 with the tests of `a8cfb44`) | whole sign-off run |
-| Planted faults in the new logic | all caught | 6 of 6 | none planted | whole sign-off run (faults) |
-| Goodput of the sustained workload | 100% | 100% | 100% | bench run `workload` |
-| Frame latency, pins to first word | 24.8 ns | 17.5 ns | 17.5 ns | bench run `workload` |
-| ppm and skew: slips, order, deskew high-water | none, all, 248 of 256 | 0, 256 of 256, 238 | 0, 256 of 256, 238 | bench run `ppm_skew`, its RUN SUMMARY line |
-| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 75,888 routed logic cells and 748 spares (placed_cells 76,636), 65,579 synthesized | 75,069 and 748 spares (75,817), 65,219 synthesized | `make check-outline`, whole sign-off run |
-| ECO: start cells moved, cells added | 0, at most 1,700 (twice the estimate of 850) | 0, 988 (169 removed, 0 resized, 1,603 nets routed again) | not an ECO | `make check-eco`, whole sign-off run (frozen, goals) |
-| Setup slack, all modes and corners | 0 ps | +37.3 ps (func, SS; estimate) | +37.3 ps (func, SS; estimate) | whole sign-off run |
-| Hold slack, all modes and corners | 0 ps | +12.3 ps (shift, FF; estimate) | +12.6 ps (shift, FF; estimate) | whole sign-off run |
-| Lookup paths, func SS, match to check and check to entry | 0 ps | +180.4 / +209.2 and +38.3 / +44.9 ps | +140.0 / +133.4 and +378.1 / +448.1 ps | `make lookup-slack` |
-| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 162.3 ps, 27.2 ps | 162.3 ps, 27.2 ps | `make check-gray` |
-| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 26.7, 2.4, 2.7 ps | 26.8, 2.4, 2.7 ps | `make check-clocks` |
-| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 358.7, 183.0, 162.8 ps (SS) | 358.7, 183.0, 162.8 ps (SS) | `make check-clocks` |
-| scan_clk in shift, insertion and skew | 380 ps, 60 ps | 368.8 ps, 35.8 ps (SS); 221.4 ps, 29.3 ps (FF) | 368.8 ps, 35.7 ps (SS); 220.1 ps, 28.1 ps (FF) | `make check-clocks` |
-| SLVT share of logic cells | 28% | 6.03% | 6.03% | `make check-slvt` |
-| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, 47,200 um2 | 61.81%, 2.0000, 46,541 um2 | 61.57%, 2.0000, 46,541 um2 | `make check-outline` |
-| Static IR drop per rail | 3% | 1.96% VDD, 1.52% VSS (estimate) | 1.96% VDD, 1.52% VSS (estimate) | whole sign-off run |
-| Power | none | 116.8 mW (estimate) | 116.5 mW (estimate) | whole sign-off run |
-| Routing layers | M1 to M7, M8 and M9 for power | as limited | as limited | whole sign-off run (routing) |
-| DRC | 0 | 0 router markers, 0 sign-off violations | 0 router markers, 0 sign-off violations | ECO stage, whole sign-off run |
-| Equivalence of the routed netlist with the RTL | proved | proved against the patched RTL, 1,991 points | proved, 1,991 points, spare flops left out by name | `make equiv` (`ECO=1` for release 1.2) |
-| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass; core chains of 3,429, 3,506, 3,408 and 3,409 flops, two of 671; 68 spare flops apart | 8 pass (six of 3,408 or 3,409, two of 671) | `make scan-shift` |
-| Control outputs after reset | never unknown | pass | pass | `make reset-x` |
-| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 75 and 112 unconstrained endpoints, all named or blocked by constants; LEF identical to release 1.1's; FF view at most 0.668 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 110; worst ratio 0.671; 393 of 393 | `make check-views` |
-| Spare cells | about 1% of logic cells | 68 groups, 748 cells, all unused | 68 groups, 748 cells (1.0%) | `make check-outline`, final stage |
-| Hold buffers | none | 2,183, of which 899 on scan hops | 2,179, of which 895 on scan hops | `make hold-buffers` |
-
-Closed: the specification and interface document, the review table, the protocol
-models (`make model`, outside CI), the full-size RTL at 63 contexts and its freeze,
-the self-checking testbench with eleven runs, constraints for both modes with a
-reason for each exception and every endpoint timed or named, the flow from synthesis
-to a routed, filled GDS at the specification's outline with spare groups, the hand-off
-views with constraints that stand alone and an abstract whose pins a chip-level router
-reaches, the project's own checks and the whole sign-off run. For release 1.2: the
-specification and interface document of the lowest-index rule and DUPLICATE_LLID, the
-review rows 30 to 36, the patch set with its twelfth bench run, the ECO stage on the
-release 1.1 database with every start cell in place, and its own sign-off
-configuration with a frozen table, goals and planted faults.
-
-Open, listed in `signoff/pending`:
-
-- Three mutants survive, each without effect at any port or register under legal
-  inputs: the reset value of the core-state synchronizer's second stage, the rx
-  running flag stuck on in the elastic buffer's write window, and one outstanding
-  counter's increment ignoring the first edge of a reset (argued from the RTL, not
-  proved) (`mutant_survivors`). The two control mutants that survived at 63 contexts
-  are caught by better tests since commit `a8cfb44`, which came after the release run.
-  On the release 1.2 copy the same three survive; a fourth, new there, is caught by the
-  `duplicate_llid` run since commit `d0ad151`.
-
-Misses and weaknesses, not failures of a check:
-
-- The kit's SDFH has an unconditional hold arc from CLK to D, so the functional D paths
-  keep a hold check in shift mode, as in release 1.0, and the shift hold pass pads the
-  gated flops' D paths too. Functional hold buffers rose to 1,161 (release 1.0 about
-  760 at 48 contexts), not split between that and the 31% more context logic.
-  Functional setup at SS stays positive.
-- The scan clock chains are tuned at the slow corner only. At FF the rx sinks sit
-  near the early end of the core tree's window (28.1 ps of skew, against 60).
-- At 63 contexts scan_clk insertion at SS is 368.8 ps and core_clk's 358.7 ps, 11 and
-  21 ps inside the 380 ps limit.
-- Release 1.2: a DUPLICATE_LLID set meeting a write-one clear in the same cycle
-  (the set wins) cannot be aimed at from the ports and is not tested; a planted fault
-  that lets the clear win was not caught by the bench. The flag's latency after a
-  header is not checked, and the staged-enable case brackets the switching EPAM by
-  about 500 and 100 quanta only.
-- Release 1.2: the ECO plan finds the changed registers by simulating both netlists'
-  cones on random words, not by proof; `make ECO=1 equiv` and the sign-off equivalence
-  are what prove the result. The ECO's chains 0 and 1 are 21 and 97 flops longer
-  (3,429 and 3,506 against 3,408 or 3,409), and 22 clock leaves are no longer one run
-  each in their chain. The mutant draw lands in no line of the new logic; the six
-  planted faults stand in for it.
-- At a count of 64 the testbench's register-map probe at 0x140 would hit a context
-  register, and nothing in the RTL stops a count above 64 (MAX_CONTEXTS is unused).
-- The reference model's timer for a channel that joins alone restarts differently
-  from the RTL's. No run has shown a difference.
-- The abstract's cut at cfg_out_data[2] stops at a block wire 0.024 um away and relies
-  on DESIGNRULEWIDTH, which the top's router must honour. The chip-level trial routes
-  signal pins only; supply pins are checked by geometry, and no top-level grid was
-  built.
-- The equivalence proof holds scan_en and scan_mode at 0 and runs without the control
-  rule (several clocks), so shift mode rests on the scan shift simulation and the
-  crossings on the sign-off command. The four-state simulation runs one reset case,
-  with idle inputs.
-- The views' corner check compares the FF and SS views with each other, by ratio at
-  one table entry, and not with a flat timing of the block: a view wrong at both
-  corners alike, or off by less than the margin to 0.75, would pass it.
-- The shift-mode false paths rest on the scan shift simulation's assertion, which has
-  no delays; their hold margins rest on timing.
-- The bench's SRAM check in shift sees only the macros that the design reads while
-  shifting.
 
 ## Building and testing
 
@@ -242,39 +290,31 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock, design, bench, coverage and mutants checks of the sign-off command,
-and the lock, design and bench checks of the release 1.2 configuration on the patched
-copy. It builds the flow at full size to the routed database and its GDS, proves the
-routed netlist equal to the RTL, checks the floorplan and scan targets, and fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro, an open
-supply pin, an unrouted net, a router DRC marker or negative slack that
-`signoff/pending` does not list, and runs the early constraint check on the placed
-design. Last, it builds release 1.2 on that database (`make functional-eco`, about 5
-minutes), holds its figures to the ECO's targets (`make check-eco`: no start cell
-moved, cells added within 1,700, no router violation or antenna fault, no negative
-slack) and proves its netlist equal to the patched RTL (`make ECO=1 equiv`). Coverage
-and mutants of the patched copy, its planted faults, its own physical checks and its
-whole sign-off run are left to `make signoff`.
+It runs the lock, design, bench, coverage and mutants checks of
+`signoff/grayling_mcrs_fast.toml` (twelve bench runs at 640 ps), builds the flow at
+full size from synthesis through detailed routing, fill and GDS, proves the routed
+netlist equal to the RTL (`make equiv`), checks the floorplan and scan targets
+(`make check-floorplan`), fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro, an open supply pin, an unrouted net, a router DRC
+marker or negative slack that `signoff/pending` does not list (`make check-flow`), and
+runs `signoff run --early` on the placed design. It aims at 30 minutes. The planted
+faults, gate-level runs and everything after routing are left to `make signoff`.
 
-`make signoff` rebuilds release 1.1 from a clean build to GDS and views, runs the
-project's own checks (`check-floorplan`, `check-flow`, `equiv`, `scan-shift`,
-`reset-x`, `check-physical`, `check-views`) and one whole sign-off run of
-`signoff/grayling_mcrs.toml`; then it builds release 1.2 on that database, its views,
-its own checks (`check-eco`, `equiv`, `scan-shift`, `reset-x`, `check-physical`,
-`check-views`, `hold-buffers`) and one whole run of `signoff/grayling_mcrs_eco.toml`.
-It runs outside CI and takes about 145 minutes and 36 GB. With `ECO=1` every target
-works on release 1.2's folders under `build/eco` (for example `make ECO=1 views`,
-`make ECO=1 picture`, `make ECO=1 port-timing`); `make lookup-slack` reports the
-parsers' lookup paths. Other targets: `make final` (GDS),
-`make views` (LEF, Liberty per corner, netlist, SPEF, hand-off SDC per mode and
-corner in `build/views`), `make hold-buffers`, `make port-timing`, `make picture`,
-`make model` (the Murphi models; needs the `rumur` package).
+`make signoff` builds the level from a clean build to GDS and its hand-off views,
+runs the project's own checks (`check-floorplan`, `check-flow`, `equiv`,
+`scan-shift`, `reset-x`, `check-physical` with the Gray-bus table, clock trees,
+SLVT, outline and spare reach, `check-views` with the chip-level pin trial,
+`hold-buffers` and `port-timing`) and one whole run of
+`signoff/grayling_mcrs_fast.toml`, which records its figures in `runs/signoff.csv`.
+It runs outside CI and takes about 85 minutes and 36 GB. Other targets: `make final`
+(GDS), `make views` (LEF, Liberty per corner, netlist, SPEF, hand-off SDC per mode
+and corner in `build/views`), `make picture`, `make lookup-slack`, `make spare-reach`,
+`make model` (the Murphi models; needs the `rumur` package). The timing triage of a
+netlist or a stage's database is `scripts/endpoint_slack.tcl` with
+`scripts/triage_paths.py` (run record Release 2.0 trial at 640 ps).
 
-A trial at another context count builds in folders of its own, for example
-`make final CONTEXTS=62 SYNTH_OUT=DIR/synth FLOW_OUT=DIR/flow STAMPS=DIR/stamps`, and
-the sign-off command judges its layout with `-D flow=DIR/flow`. The bench follows the
-RTL's default count only, so bench and gate-level runs need the default and the
-generated cases changed (`python3 model/gen_cases.py` reads the count from the RTL).
+The cases are generated by `python3 model/gen_cases.py`, which reads the core period
+and the context count from the RTL package through the reference model.
 
 `build/` holds everything that is generated. Make it a link to a folder under
 `/var/cache` to keep results between sessions.
@@ -282,10 +322,11 @@ generated cases changed (`python3 model/gen_cases.py` reads the count from the R
 ## Tools
 
 The sign-off command `signoff` must be installed; only its verdict SIGNOFF PASS
-signs the design off. The project's own checks cover only what it does not measure. Synthesis, the router, the simulator and the equivalence
-checker are described in `tools/README.rst`, with their versions and the step each
-one runs. The open tools are OpenROAD's `sta` (hand-off and physical checks) and
-KLayout (GDS and the layout picture), with the ASAP7 platform of
+signs the design off. The project's own checks cover only what it does not measure.
+Synthesis, the router, the simulator and the equivalence checker are described in
+`tools/README.rst`, with their versions, the step each one runs and the router's
+optimizer settings. The open tools are OpenROAD's `sta` (hand-off and physical checks)
+and KLayout (GDS and the layout picture), with the ASAP7 platform of
 OpenROAD-flow-scripts.
 
 ## Layout of the repository
@@ -298,9 +339,8 @@ OpenROAD-flow-scripts.
 | `tests/cases/` | generated test inputs |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | layout stages and their settings |
-| `eco/` | release 1.2: RTL and test patches, ECO stage, settings, picture, planted faults |
-| `tools/` | tool commands, synthesis script, versions |
-| `scripts/` | project checks: flow, floorplan, physical targets, scan |
-| `signoff/` | sign-off configurations of both releases, locked limits, pending items |
+| `tools/` | tool commands, synthesis script, optimizer settings, versions |
+| `scripts/` | project checks: flow, floorplan, physical targets, scan, timing triage |
+| `signoff/` | the 1562.5 MHz configuration, locked limits, planted faults, pending items |
 | `runs/` | run table and records |
 | `doc/` | specification and notes |
