@@ -97,6 +97,48 @@ and the worst of the rest:
      - +38.9
      - 0
 
+By the unit that holds the endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ending unit
+     - Failing
+     - WNS (ps)
+     - TNS (ps)
+   * - u_output (skid FIFO, stream register, cursors)
+     - 775
+     - -23.3
+     - -8,492
+   * - u_registers
+     - 48
+     - -39.0
+     - -602
+   * - u_merger
+     - 63
+     - -32.9
+     - -362
+   * - u_eb0
+     - 42
+     - -29.1
+     - -506
+   * - u_block_manager
+     - 26
+     - -26.2
+     - -218
+   * - u_parser0, u_parser1
+     - 10, 8
+     - -30.6, -33.2
+     - -137, -161
+   * - u_deskew0, u_deskew1
+     - 12, 2
+     - -19.1, -31.7
+     - -89, -40
+   * - u_eb1, u_context_file, u_descriptors
+     - 1, 1, 2
+     - -19.0, -5.7, -5.0
+     - -19, -6, -7
+
 Reads from the deskew and descriptor macros had over +80 ps. out_ready came to -23.3
 ps and the configuration inputs to -1.5 ps, as the plan foresaw (-23 and -2).
 
