@@ -675,14 +675,20 @@ Only the cases run fails, with five failures, the first two being::
   BENCH FAIL LLID 0f7c delivered 4 bytes (error 0, crc 8695439d, starts d5555555) matching no expected frame (at 11737.920 ns)
   BENCH FAIL register 01b field DROPPED_OTHER_after_the_lane-0_/S/_with_a_skip_pending = 1, expected 2..2 (at 12134.080 ns)
 
+Resolution
+----------
+
+Both findings were mended in the RTL and stated in the specification's Payload
+decoding (design review rows 42 and 43): a lane-0 /S/ opens a frame while a skip is
+pending (commit 4e778d9), and the empty lane-0 frame of a quantum with /S/ in lanes
+0 and 4 is counted (commit 577f504, the RTL freeze). With these cases and that RTL,
+the whole sign-off run of the release 2.0 first pass (run record Release 2.0 first
+full pass) passed the bench (18 of 18), the gate-level runs (24 of 24), coverage,
+mutants and the planted faults (11 of 11, the lane-0 /S/ one included), and the scan
+shift and four-state reset simulations passed on its routed netlist.
+
 Not checked
 -----------
 
-* The bench ran with one seed, on RTL only. The gate-level, coverage, mutant and
-  planted-fault checks have not run with the new cases. The planted fault of the
-  lane-0 /S/ was tried with a bench run on a patched copy, not by the sign-off
-  fault check.
-* tb/reset_x_tb.sv and tb/scan_shift_tb.sv now clock core_clk at 640 ps. No routed
-  netlist of release 2.0 exists yet, so we ran both with the simulator on the
-  release 1.2 routed netlist, without timing. Both passed (89 core cycles checked in
-  reset).
+* The bench ran with one seed. The rx offsets sweep 0.9 to 4.7 core periods a run,
+  so the shortest runs see less than one full sweep on channel 0.

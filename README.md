@@ -16,7 +16,9 @@ and integration notes are in `doc/`.
 **Release 2.0 is at its first full pass, not signed off.** It is the release 1.2
 function, with its 63 contexts and register map, laid out anew for core_clk at 640 ps
 and judged by `signoff/grayling_mcrs_fast.toml` against the locked limits of the
-1562.5 MHz grade. The RTL is frozen at commit `577f504`. The layout of commit
+1562.5 MHz grade. **RTL freeze: commit `577f504`.** The first full pass calls for no
+further RTL change, since both of its misses are physical; from here an RTL change
+needs a reason from a report, a review or a failing test. The layout of commit
 `dcf124e` (the frozen RTL, routed, filled, with GDS and hand-off views) was judged by
 one whole sign-off run and by every own check. The figures below come from that
 layout and those runs unless a row says otherwise. Figures that rest on the SRAMs'
