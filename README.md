@@ -47,6 +47,12 @@ aimed at 61.5%: 556 rows, die 304.56 x 154.44 um (47,036 um2), and a die goal of
 47,100 um2 that is to join the grade's locked limits before closure (specification,
 section Die).
 
+`.ci/run` passed in a clean clone of commit `e097187` with an empty HOME in 24
+minutes (lock N/A there, design 14 of 14, bench 18 of 18, coverage, mutants 28 of 30
+and 19 of 20, the flow to a routed GDS, equivalence 1,991 points, floorplan and flow
+checks, `--early` 4 passed). Its routed DEF is bit for bit the one that the whole run
+judged. The commits after it change documents only.
+
 Earlier releases stay signed off at 1406.25 MHz in their own commits: release 1.2 at
 `4c464f2` (SIGNOFF PASS, 29 passed; `--release` 30 passed), release 1.1 at `54d45e7`
 (SIGNOFF PASS, 27 passed; `--release` 28 passed) and release 1.0 at `99903a5`. Their
