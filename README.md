@@ -95,7 +95,7 @@ the regenerated cases and the reading around them two more (rows 42 and 43).
 - **Physical means.** Every other failing class (counters, reset fan-out, lookup
   encode, free-pool walker, context loop, configuration inputs) closed by sizing,
   threshold voltage and placement once the router's optimizer was priced for speed
-  (`tools/layout_settings.tcl`). SLVT stays at 8.7% of logic cells.
+  (`tools/layout_settings.tcl`). SLVT is 8.7% of logic cells (limit 28%).
 - **Cases.** At 640 ps a nominal rx period is four core periods, so the cases were
   regenerated at the new period with rx0_clk at 2,560,100 fs and rx1_clk at
   2,559,870 fs, and the resets run's crossing steps at seven phases of both clocks.
