@@ -113,6 +113,11 @@ goal of 47,100 um2 in the fast configuration.
 What was not run
 ----------------
 
+``make signoff`` in a clean clone of commit f7e453d (83 minutes) rebuilt the layout
+from a clean build and repeated the own checks and the whole run with the same
+figures: SIGNOFF FAIL, 27 passed (the lock had nothing to compare in the clone),
+failed electrical, and the own checks failing only on check-clocks.
+
 ``signoff run --release`` was not run, since the first pass is not signed off. The
 gate-level runs ran inside the whole run only. Nothing on this layout was compared
 with a flat timing of a chip top.

@@ -32,8 +32,10 @@ against 320 ps. Every other check passed, slack included: setup +14.8 ps (func, 
 hold +13.5 ps (shift, FF), bench 18 of 18, gate-level 24 of 24, mutants 28 of 30 and
 19 of 20, planted faults 11 of 11, DRC, LVS, IR drop, the lock (3 of 3) and the
 goals. The run used the working checkout's build of commit `dcf124e`, made by `make
-final views` from committed files, not a clean clone; `make signoff` in a clean clone
-has not been run for release 2.0.
+final views` from committed files. `make signoff` in a clean clone of commit `f7e453d`
+(83 minutes) rebuilt the same layout and gave the same verdict and figures: SIGNOFF
+FAIL, 27 passed (the lock had nothing to compare in the clone), failed: electrical,
+with the own checks failing only on check-clocks (392.3 ps).
 
 Own checks on that layout (`make -k` of the `OWN_CHECKS` of `make signoff`, commit
 `dcf124e`): every one passes but `check-clocks`, which fails on scan_clk in shift at
