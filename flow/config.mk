@@ -9,10 +9,11 @@ SYNTH_EFFORT ?= medium
 # Core from the measured cell and macro area at this routed utilization, 2:1, in whole
 # rows and sites. Cells grow by CORE_GROWTH from the scan netlist to the routed layout,
 # and taps take TAP_SHARE of the core, both measured on the routed layout (see the
-# specification, section Die).
+# specification, section Die). Release 2.0's figures come from its first routed layout
+# at the frozen RTL, and give 556 rows.
 CORE_UTILIZATION ?= 61.5
-CORE_GROWTH ?= 1.080
-TAP_SHARE ?= 0.0042
+CORE_GROWTH ?= 1.091
+TAP_SHARE ?= 0.0039
 CORE_MARGIN ?= 2.16
 # Pin channel between facing macros, and the rows' halo around every macro.
 MACRO_CHANNEL ?= 14

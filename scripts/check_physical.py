@@ -501,15 +501,26 @@ def check_outline(arguments):
 
 
 def die_goal(path):
-    """The die area goal of the specification's limits."""
-    try:
-        with open(path, "rb") as handle:
-            limits = tomllib.load(handle)
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise CheckError(f"cannot read the limits {path}: {error}")
-    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    """The die area goal of the specification's limits, in the file or in those it includes."""
+    goals = []
+    seen = set()
+    pending = [path]
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            raise CheckError(f"{current} is included twice")
+        seen.add(current)
+        try:
+            with open(current, "rb") as handle:
+                limits = tomllib.load(handle)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            raise CheckError(f"cannot read the limits {current}: {error}")
+        goals += [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+        included = limits.get("include", [])
+        # Included files are named from the repository's root, where the checks run.
+        pending += [included] if isinstance(included, str) else included
     if len(goals) != 1 or not isinstance(goals[0].get("max"), (int, float)):
-        raise CheckError(f"{path}: expected one die_area_um2 goal with a max")
+        raise CheckError(f"{path}: expected one die_area_um2 goal with a max, found {len(goals)}")
     return float(goals[0]["max"])
 
 
@@ -551,7 +562,7 @@ def main():
     outline.add_argument("--utilization-min", type=float, default=61.0, help="routed utilization, percent")
     outline.add_argument("--utilization-max", type=float, default=62.0)
     outline.add_argument("--aspect", type=float, default=2.0, help="core width over height")
-    outline.add_argument("--limits", default="signoff/grayling_mcrs.limits.toml", help="limits with the die area goal")
+    outline.add_argument("--limits", required=True, help="configuration or limits with the die area goal, included files followed")
     outline.add_argument("--spare-groups", type=int, required=True, help="spare groups that the flow places")
 
     arguments = parser.parse_args()

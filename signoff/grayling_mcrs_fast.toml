@@ -68,11 +68,8 @@ modes = ["func"]
 reason = "each asynchronous reset is asserted at once and released through its own domain's synchronizer"
 
 # OUTLINE
-# Derived from the first routed layout at the frozen RTL, aimed at 61.5% routed in a
-# 2:1 core (specification, section Die): 556 rows, a die of 47,036 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 47100
+# The die area goal is the grade's locked limit (the included file), derived from the
+# first routed layout at the frozen RTL: specification, section Die.
 
 # FAULTS IN THE DUPLICATE-LLID LOGIC
 # The mutant draw over the whole design seldom lands in the release 1.2 logic (the lowest
