@@ -23,7 +23,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
-export AREA_PER_PERIOD LAYOUT_EFFORT CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS SETUP_MARGIN CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
+export AREA_PER_PERIOD LAYOUT_EFFORT CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS TEST_TREE_MAX_SLEW SETUP_MARGIN CLOCK_VT CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
 .PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline spare-reach check-physical hold-buffers check-views port-timing lookup-slack signoff clean FORCE
@@ -69,12 +69,12 @@ $(FLOW_OUT)/power.odb: $(STAMPS)/power.sha
 power: $(FLOW_OUT)/power.odb
 
 PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/test_buffers.tcl flow/spares.tcl constraints/func.sdc
-$(eval $(call stamp,place,$(FLOW_OUT)/power.odb $(PLACE_SCRIPTS),$(LAYOUT_VERSION) $(PLACE_DENSITY) $(MACRO_HALO) $(SPARE_GROUPS) $(SETUP_MARGIN)))
+$(eval $(call stamp,place,$(FLOW_OUT)/power.odb $(PLACE_SCRIPTS),$(LAYOUT_VERSION) $(PLACE_DENSITY) $(MACRO_HALO) $(SPARE_GROUPS) $(TEST_TREE_MAX_SLEW) $(SETUP_MARGIN)))
 $(FLOW_OUT)/place.odb: $(STAMPS)/place.sha
 	$(call layout_stage,place)
 place: $(FLOW_OUT)/place.odb
 
-$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_clock.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stamp,cts,$(FLOW_OUT)/place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_clock.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(CLOCK_VT) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 $(FLOW_OUT)/cts.odb: $(STAMPS)/cts.sha
 	$(call layout_stage,cts)
 cts: $(FLOW_OUT)/cts.odb
@@ -214,7 +214,8 @@ doc/layout.png: $(STAMPS)/picture.sha
 STAGES := floorplan power place cts route eco tune final
 check-flow: $(FLOW_OUT)/final.gds
 	python3 scripts/check_flow.py --log $(FLOW_OUT)/final.log --drc $(FLOW_OUT)/route_drc.rpt $(FLOW_OUT)/eco_drc.rpt \
-	  --stage-logs $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).log) --macros 14
+	  --stage-logs $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).log) --macros 14 \
+	  --def $(FLOW_OUT)/final.def --netlist $(NETLIST)
 
 # Constraints and taps of the placed layout, as CI judges them.
 early: $(FLOW_OUT)/place.odb

@@ -31,8 +31,13 @@ SETUP_MARGIN ?= 0
 # 75,000 routed cells planned that is 750 cells, or 68 groups of 11 (two NAND2, two
 # NOR2, two inverters, a buffer, an AO22, a scan flop and two tie cells).
 SPARE_GROUPS ?= 68
+# Highest slew on the test-control trees at the slow corner after placement, well
+# inside the 320 ps that sign-off allows, since routing adds to it.
+TEST_TREE_MAX_SLEW ?= 200
 
 # CLOCK TREES
+# Threshold voltage of the cells that carry the clocks (specification, section Clock trees).
+CLOCK_VT ?= SL
 CTS_MAX_SKEW ?= 50
 HOLD_MARGIN ?= 5
 SHIFT_HOLD_MARGIN ?= 15

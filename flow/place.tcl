@@ -10,14 +10,15 @@ set density $::env(PLACE_DENSITY)
 global_placement -density $density
 
 source flow/scan_stitch.tcl
-source flow/test_buffers.tcl
 source flow/spares.tcl
 
 # The root clock muxes are the sources of the trees and stay as synthesized.
 set_dont_touch [get_cells {u_core_clk_mux.* u_rx0_clk_mux.* u_rx1_clk_mux.*}]
 
 # PORT BUFFERS
-# Every other port gets a buffer of its own.
+# Every other port gets a buffer of its own. The test-control ports get theirs with
+# their trees below, so their nets are kept from it.
+set_dont_touch [get_nets -of_objects [get_ports {scan_en scan_mode}]]
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
@@ -30,6 +31,11 @@ foreach inst [$block getInsts] {
 foreach inst $spares { $inst setPlacementStatus FIRM }
 global_placement -timing_driven -incremental -density $density
 foreach inst $spares { $inst setPlacementStatus PLACED }
+
+# TEST CONTROL TREES
+# Built once the loads stand where timing put them, and legalized with them.
+source flow/test_buffers.tcl
+detailed_placement
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -53,5 +59,6 @@ foreach clock {core_clk rx0_clk rx1_clk} {
 report_checks -path_delay max -group_path_count 20 -format full -fields {fanout capacitance slew} -digits 1 > $reports/place_paths.txt
 report_checks -path_delay max -format end -group_path_count 500 -digits 1 > $reports/place_ends.txt
 report_design_area
+report_test_trees
 
 save_stage place

@@ -8,6 +8,29 @@ from pathlib import Path
 MODES = ("func", "shift")
 SUPPLIES = ("VDD", "VSS")
 
+# DESIGNED TREES
+# The test-control trees are built by the placement stage and the clock trees by the
+# tree stage, and no later repair may put a cell on them. Each tree is traced from its
+# port through the buffers and inverters that the flow added, and through the root
+# clock muxes and clock gates of the RTL; other RTL cells end it. Every cell on it that
+# is not in the synthesized netlist must carry a name that the tree's builder gives,
+# or be a spare.
+TREE_PORTS = {
+    "scan_en": "test", "scan_mode": "test",
+    "core_clk": "clock", "rx0_clk": "clock", "rx1_clk": "clock", "scan_clk": "clock",
+}
+DESIGNED = {
+    "test": re.compile(r"^((scan_en_gates|scan_en|scan_mode)_tree_\d+_\d+|scan_en_flop_root|(scan_en|scan_mode)_port_buffer"
+                       r"|(scan_en_gates|scan_en_flop|scan_mode)_repeater_\d+)$"),
+    "clock": re.compile(r"^(clkbuf_\S+|clkload\d+|scan_clk_trunk_\d+|scan_clk_rx_line|scan_clk_rx[01]_delay_\d+)$"),
+}
+# The masters that the test-control tree builder uses; another is a resized cell.
+TEST_MASTERS = {"BUFx4f_ASAP7_75t_R", "BUFx12f_ASAP7_75t_R"}
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
+SPARE = re.compile(r"^spare_\d+_")
+ROOT_MUX = re.compile(r"^u_(core|rx0|rx1)_clk_mux\.u_mux$")
+CLOCK_GATE = re.compile(r"^ICG")
+
 
 def pending_keys(path):
     keys = set()
@@ -25,12 +48,93 @@ def count_line(text, name, failures):
     return float(found[-1])
 
 
+def read_connections(path):
+    """Masters of the components and the pins of each net, from a DEF."""
+    text = Path(path).read_text()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not components or not nets or not pins:
+        raise ValueError(f"{path}: no COMPONENTS, PINS or NETS section")
+    masters = {name.replace("\\", ""): master
+               for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M)}
+    port_net = dict(re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", pins.group(1), re.M))
+    net_pins = {}
+    pin_net = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", nets.group(1), re.M):
+        name = match.group(1)
+        connections = [(inst.replace("\\", ""), pin)
+                       for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+        net_pins[name] = connections
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = name
+    if not masters or not net_pins:
+        raise ValueError(f"{path}: no components or nets read")
+    return masters, port_net, net_pins, pin_net
+
+
+def read_instances(path):
+    """Instance names of a gate-level netlist."""
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*([A-Za-z_]\w*)\s+\\?(\S+)\s*\($", line)
+        if match and match.group(1) != "module":
+            names.add(match.group(2))
+    if not names:
+        raise ValueError(f"{path}: no cell instances read")
+    return names
+
+
+def trace_trees(path, netlist):
+    """Cells on each designed tree, and those that its builder did not make."""
+    masters, port_net, net_pins, pin_net = read_connections(path)
+    synthesized = read_instances(netlist)
+    designed = {"test": set(), "clock": set()}
+    strangers = []
+    for port, kind in TREE_PORTS.items():
+        if port not in port_net:
+            raise ValueError(f"{path}: no port {port}")
+        pending = [port_net[port]]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in net_pins.get(net, []):
+                if inst == "PIN":
+                    continue
+                master = masters.get(inst)
+                if master is None:
+                    raise ValueError(f"{path}: net {net} names an unknown component {inst}")
+                output = None
+                if inst in synthesized:
+                    if kind == "clock" and ROOT_MUX.match(inst) and pin in ("A1", "B1"):
+                        output = "Y"
+                    elif kind == "clock" and CLOCK_GATE.match(master) and pin == "CLK":
+                        output = "GCLK"
+                elif DESIGNED[kind].match(inst) and BUFFER.match(master):
+                    designed[kind].add(inst)
+                    output = "Y"
+                    if kind == "test" and master not in TEST_MASTERS:
+                        strangers.append((port, inst, f"{master}, resized"))
+                elif not SPARE.match(inst):
+                    strangers.append((port, inst, master))
+                    if BUFFER.match(master) and pin == "A":
+                        output = "Y"
+                if output and (inst, output) in pin_net:
+                    pending.append(pin_net[(inst, output)])
+    return {kind: len(cells) for kind, cells in designed.items()}, sorted(set(strangers))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="final stage log")
     parser.add_argument("--drc", nargs="+", required=True, help="router DRC reports")
     parser.add_argument("--stage-logs", nargs="+", required=True, help="every stage log, for constraint warnings")
     parser.add_argument("--macros", type=int, required=True, help="macro count of the design")
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF, for the designed trees")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, whose cells are the RTL's")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -66,6 +170,20 @@ def main():
     for supply in SUPPLIES:
         connected = re.search(rf"All shapes on net {supply} are connected", text)
         judge(f"flow_grid_{supply.lower()}", not connected, "connected" if connected else "not shown connected")
+
+    # DESIGNED TREES
+    try:
+        designed, strangers = trace_trees(args.layout, args.netlist)
+    except (OSError, ValueError) as error:
+        failures.append(f"cannot trace the designed trees: {error}")
+    else:
+        if not designed["test"] or not designed["clock"]:
+            failures.append(f"the trees hold {designed['test']} test-control and {designed['clock']} clock buffers")
+        judge("flow_tree_repair_cells", bool(strangers),
+              f"{len(strangers)} cells on the designed trees that their builders did not make "
+              f"({designed['test']} test-control and {designed['clock']} clock tree buffers)")
+        for port, inst, master in strangers[:20]:
+            print(f"  {port}: {inst} ({master})")
 
     # CONSTRAINTS
     for mode in MODES:
