@@ -7,6 +7,24 @@ set block [ord::get_db_block]
 # The platform's clock wire value is far above M5's, where the trunks run.
 set_wire_rc -clock -layer M5
 
+# CLOCK CELLS
+# The cells that carry a clock from its port to the registers use one threshold
+# voltage (CLOCK_VT): the tree's buffers, the SRAM clock buffers, the scan clock trunk
+# and the root clock muxes, which the RTL instantiates in the base threshold and this
+# stage swaps to the clock threshold, same function and footprint (specification,
+# section Clock trees). The scan clock's delay chains to the rx muxes are there for
+# their delay and stay in the base threshold.
+set clock_vt $::env(CLOCK_VT)
+proc clock_cell {name} { return ${name}_ASAP7_75t_$::clock_vt }
+foreach mux {u_core_clk_mux.u_mux u_rx0_clk_mux.u_mux u_rx1_clk_mux.u_mux} {
+  set inst [$block findInst $mux]
+  set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$clock_vt]]
+  if {$master eq "NULL"} { error "no $clock_vt twin of [[$inst getMaster] getName]" }
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch 1
+}
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the
 # registers. Their clock pins leave the net while the trees are built. Each then gets
@@ -37,7 +55,7 @@ puts "core clock mux moved to [ord::dbu_to_microns [lindex [$core_mux getLocatio
 # TREES
 # One tree from each root clock mux. Skew and insertion are held under 60 ps and
 # 380 ps per domain, the skew limit with 10 ps to spare for routing.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf [clock_cell BUFx12f] -buf_list [lmap cell {BUFx4 BUFx6f BUFx8 BUFx12f} { clock_cell $cell }] \
   -sink_clustering_size 24 -max_skew $::env(CTS_MAX_SKEW)
 
 proc register_clock_pin {iterm} {
@@ -76,7 +94,9 @@ proc driver_place {net} {
   error "net [$net getName] has no driver"
 }
 
-set sram_leaf [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# An SRAM clock pin loads its buffer with 25 fF, as much as a leaf's 24 flops and
+# their wire, so its buffer is the tree's strongest, and the pin is clocked with them.
+set sram_leaf [[ord::get_db] findMaster [clock_cell BUFx12f]]
 dict for {name root} $sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   set box [$pin getBBox]
@@ -112,6 +132,33 @@ dict for {name root} $sram_clocks {
 
 source flow/scan_order.tcl
 source flow/scan_clock.tcl
+
+# The built trees, from the clock ports to the register pins, are set dont_touch, so
+# that no later repair changes them; the flow check fails on any cell that a repair
+# puts on them.
+set clock_cells {}
+set clock_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf_|clkload|scan_clk_)} $name]} continue
+  lappend clock_cells $name
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} { lappend clock_nets [$net getName] }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[regexp {^u_(core|rx0|rx1)_clk_mux\.u_mux$} [$inst getName]]} {
+    lappend clock_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+foreach port {core_clk rx0_clk rx1_clk scan_clk} {
+  lappend clock_nets [[[$block findBTerm $port] getNet] getName]
+}
+set_dont_touch [get_cells $clock_cells]
+set_dont_touch [get_nets $clock_nets]
+puts "clock trees: [llength $clock_cells] buffers and [llength $clock_nets] nets dont_touch"
 
 # TIMING AFTER THE TREE
 # Port budgets follow the built tree, so the constraints are read again.

@@ -54,8 +54,11 @@ foreach net $removed_nets { odb::dbNet_destroy $net }
 puts "scan clock: [llength $removed_insts] repair cells removed from scan_clk"
 
 # TRUNK
-# BUFx12f stages along the south rows from the pin to the core mux, one for each 90 um.
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# BUFx12f stages along the south rows from the pin to the core mux, one for each 120 um
+# or part of it. The tree builder's root buffer takes core_clk about 90 um from its pin
+# to the same mux with one stage, so scan_clk, which comes as far from the east, gets
+# one stage too and does not reach the mux a buffer later.
+set trunk_master [[ord::get_db] findMaster [clock_cell BUFx12f]]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set pin_box [[$block findBTerm scan_clk] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -75,7 +78,7 @@ proc place_cell {name master x y input} {
 }
 
 set net $scan_port_net
-set stages [expr {max(1, int(ceil(abs($pin_x - $core_x) / double([ord::microns_to_dbu 90]))))}]
+set stages [expr {max(1, int(ceil(abs($pin_x - $core_x) / double([ord::microns_to_dbu 120]))))}]
 for {set index 0} {$index < $stages} {incr index} {
   set x [expr {$pin_x + ($core_x - $pin_x) * double($index) / $stages}]
   set net [place_cell scan_clk_trunk_$index $trunk_master $x $row_y $net]
