@@ -38,8 +38,16 @@ source flow/test_buffers.tcl
 detailed_placement
 
 # ELECTRICAL REPAIR
+# The functional constraints hold scan_en and scan_mode constant, and the timer gives
+# the nets that they hold constant no slew, so repair would leave those nets as
+# synthesized and later size their drivers for area alone. The repair runs with the
+# two ports free, and the cells that drive the nets held constant in func are then
+# set dont_touch with their nets (the test trees already are).
+foreach port {scan_en scan_mode} { unset_case_analysis [get_ports $port] }
 estimate_parasitics -placement
 repair_design
+read_sdc constraints/func.sdc
+hold_constant_cones
 detailed_placement
 
 # TIMING REPAIR

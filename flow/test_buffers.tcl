@@ -249,3 +249,41 @@ proc report_test_trees {} {
     error "test control trees: slew $worst_slew ps at $worst_pin is over $::env(TEST_TREE_MAX_SLEW) ps"
   }
 }
+
+# Cells of the RTL behind the trees whose outputs the functional constraints hold
+# constant, found from the trees' loads through the timer's constant values, and set
+# dont_touch with their output nets, so that repair keeps the size that the electrical
+# repair gave them. Tie cells and spares are not among them.
+proc hold_constant_cones {} {
+  set pending {}
+  foreach name $::test_nets { lappend pending [get_nets $name] }
+  set held_cells {}
+  set held_nets {}
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name] || [lsearch -exact $::test_cells $name] >= 0} continue
+      dict set seen $name 1
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[sta::pin_sim_logic_value $output] ni {0 1}} continue
+        set out_net [get_nets -quiet -of_objects $output]
+        if {$out_net eq ""} continue
+        lappend held_cells $cell
+        lappend held_nets $out_net
+        lappend pending $out_net
+      }
+    }
+  }
+  if {[llength $held_cells]} {
+    set_dont_touch $held_cells
+    set_dont_touch $held_nets
+  }
+  puts "constant cones: [llength $held_cells] cells held behind the test trees"
+  foreach cell [lrange $held_cells 0 19] {
+    puts "  [get_full_name $cell] [get_property $cell ref_name]"
+  }
+}
