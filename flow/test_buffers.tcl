@@ -172,8 +172,8 @@ proc port_buffer {port} {
 }
 
 # SCAN ENABLE
-# The clock gates' SE pins get a tree of their own, and the scan flops' tree has one
-# top buffer, scan_en_flop_root. Shift mode holds that buffer's input at 1 and leaves
+# The clock gates' SE pins get a tree of their own, and the scan flops' tree hangs
+# below one root buffer, scan_en_flop_root. Shift mode holds that buffer's input at 1 and leaves
 # the port free, because a clock gate whose SE is held constant passes no rising edge
 # in the timer. The gates' SE pins then stay timed from scan_en.
 set port_net [[$block findBTerm scan_en] getNet]
@@ -191,14 +191,13 @@ lassign [port_buffer scan_en] net place
 set gates_top [buffer_tree $gate_loads scan_en_gates_tree]
 repeat_to $net $place $gates_top scan_en_gates_repeater
 set flops_top [buffer_tree $flop_loads scan_en_tree]
-# The flops' top buffer takes the root's name, at which shift mode holds it.
-set root [$flops_top getInst]
-set root_name [$root getName]
-$root rename scan_en_flop_root
-[[$root findITerm Y] getNet] rename scan_en_flop_root
-set test_cells [lmap name $test_cells { expr {$name eq $root_name ? "scan_en_flop_root" : $name} }]
-set test_nets [lmap name $test_nets { expr {$name eq $root_name ? "scan_en_flop_root" : $name} }]
-repeat_to $net $place $flops_top scan_en_flop_repeater
+# The flops' branch starts at its root buffer beside the port buffer, on the port
+# buffer's net, so that shift mode holds the whole branch at the root's input and no
+# cell ahead of it ends in the held pin alone. Repeaters take it on to the tree's top.
+lassign $place x y
+set root [make_buffer $trunk_buffer scan_en_flop_root [expr {$x - [ord::microns_to_dbu 2.0]}] $y]
+[$root findITerm A] connect $net
+repeat_to [[$root findITerm Y] getNet] [list [expr {$x - [ord::microns_to_dbu 2.0]}] $y] $flops_top scan_en_flop_repeater
 puts "scan_en: [llength $gate_loads] clock gates, [llength $flop_loads] flops below scan_en_flop_root"
 
 # SCAN MODE

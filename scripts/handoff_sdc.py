@@ -26,6 +26,7 @@ EDGE_LINE = re.compile(r"HANDOFF_EDGE (\w+) (\w+) (-?[\d.]+) (-?[\d.]+) (\S+)")
 ENDPOINTS_LINE = re.compile(r"HANDOFF_ENDPOINTS (\d+)")
 UNTIMED_LINE = re.compile(r"HANDOFF_UNTIMED (\S+)")
 HELD_LINE = re.compile(r"HANDOFF_HELD (\S+)")
+UNLOADED_LINE = re.compile(r"HANDOFF_UNLOADED (\S+)")
 LIBRARY_WARNING = re.compile(r"Warning \d+: \S+\.lib(\.gz)? line \d+, ")
 LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "{*}$", HELPER)
 
@@ -156,7 +157,9 @@ def run_session(arguments, label, sdc, corner, variables, stem):
         raise CheckError(f"{label}: {len(endpoints)} endpoints in {endpoints_path}, the timer reported {counts}")
     untimed = [match.group(1) for match in map(UNTIMED_LINE.fullmatch, lines) if match]
     held = [match.group(1) for match in map(HELD_LINE.fullmatch, lines) if match]
-    return {"edges": edges, "endpoints": endpoints, "untimed": untimed, "held": held, "read_warnings": read_warnings,
+    unloaded = [match.group(1) for match in map(UNLOADED_LINE.fullmatch, lines) if match]
+    return {"edges": edges, "endpoints": endpoints, "untimed": untimed, "held": held, "unloaded": unloaded,
+            "read_warnings": read_warnings,
             "library_warnings": library_warnings, "timing_warnings": timing_warnings, "log": log}
 
 
@@ -264,15 +267,23 @@ def matches(name, pattern):
 
 
 def untimed_endpoints(label, result, failures):
-    """Every endpoint is timed, but for inputs whose arcs the mode's constants disable and
-    those that the constraints name, by name or pattern, with a reason."""
+    """Every endpoint is timed, but for inputs whose arcs the mode's constants disable,
+    outputs of combinational cells whose nets have no load, and those that the
+    constraints name, by name or pattern, with a reason."""
     free, _, _ = summary(result["endpoints"])
     patterns = result["untimed"]
     named = {name for name in free if any(matches(name, pattern) for pattern in patterns)}
     held = set(result["held"]) - named
     if not held <= set(free):
         failures.append(f"{label}: endpoints marked as blocked by constants are timed: {sorted(held - set(free))[:3]}")
-    unnamed = sorted(set(free) - named - held)
+    if "unloaded" not in result:
+        raise CheckError(f"{label}: the report has no list of unloaded outputs, run write again")
+    unloaded = set(result["unloaded"]) - named - held
+    if not unloaded <= set(free):
+        failures.append(f"{label}: outputs marked as unloaded are timed: {sorted(unloaded - set(free))[:3]}")
+    if unloaded:
+        print(f"{label}: {len(unloaded)} outputs of combinational cells that drive no load: {sorted(unloaded)[:10]}")
+    unnamed = sorted(set(free) - named - held - unloaded)
     if unnamed:
         failures.append(f"{label}: {len(unnamed)} unconstrained endpoints that the constraints do not name, "
                         f"first {unnamed[:3]}")
@@ -281,7 +292,7 @@ def untimed_endpoints(label, result, failures):
         failures.append(f"{label}: {len(stale)} names or patterns of untimed endpoints match no unconstrained "
                         f"endpoint, first {stale[:3]}")
     print(f"{label}: {len(free)} unconstrained endpoints, {len(named)} named in the constraints, "
-          f"{len(held)} inputs whose arcs the mode's constants disable")
+          f"{len(held)} inputs whose arcs the mode's constants disable, {len(unloaded)} unloaded outputs")
 
 
 def check(arguments):

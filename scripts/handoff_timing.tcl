@@ -46,9 +46,23 @@ proc blocked_by_constants {pin} {
   return 1
 }
 
+# An output of a combinational cell whose net has no load (a full adder's sum when
+# repair has rebuilt the logic that read it) ends no path either; it is marked as
+# unloaded. Outputs of registers and macros are not, and must be named.
+proc unloaded_output {pin} {
+  if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} { return 0 }
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [get_property $cell ref_name]]} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 1 }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
 set endpoints [open $::env(ENDPOINTS) w]
 set count 0
 set held {}
+set unloaded {}
 foreach pin [sta::endpoints] {
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
@@ -58,10 +72,14 @@ foreach pin [sta::endpoints] {
       && [blocked_by_constants $pin]} {
     lappend held [get_full_name $pin]
   }
+  if {$setup eq "INF" && $hold eq "INF" && [unloaded_output $pin]} {
+    lappend unloaded [get_full_name $pin]
+  }
 }
 close $endpoints
 puts "HANDOFF_ENDPOINTS $count"
 foreach name $held { puts "HANDOFF_HELD $name" }
+foreach name $unloaded { puts "HANDOFF_UNLOADED $name" }
 
 # Endpoints that the constraints name as untimed, each with its reason there.
 if {[info exists ::untimed_endpoints]} {
