@@ -474,7 +474,11 @@ first row. The plan was then reviewed once by reading, against the requirements,
 plan and the limits of the new grade, for faults in ordinary operation, at limits and
 mode changes, and against the budgets. Its five findings are rows 37 to 41. Row 42
 was found by the regenerated cases, and row 43 by reading the payload decoding
-against the reference model while row 42 was mended.
+against the reference model while row 42 was mended. Rows 44 to 48 were found at
+closure: 44 by the first pass's whole sign-off run, 45 by the electrical check of
+the next layout, 46 by the placement stage's own slew report, 47 by make
+check-clocks and the split of its figure, and 48 by make check-views (run record
+Release 2.0 closure).
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +561,54 @@ against the reference model while row 42 was mended.
        drop, and other drops queue as loss drops do. The context loop gains
        no gate. The specification states the case.
      - cases (/S/ in lanes 0 and 4 of one quantum)
+   * - 44
+     - Repair at the tree stage sized the scan-enable tree for area. In func
+       the tree is constant and in shift one branch, moved off its held root,
+       had 6.8 ns of slack, so nothing asked for drive, and the timer of the
+       flow gives a constant net no slew: an INVx1 drove ten inverters at
+       357 ps, against 320 ps at sign-off.
+     - Serious
+     - The placement stage builds the scan_en and scan_mode trees complete
+       after timing-driven placement, reports their slew with the case
+       analysis lifted, and sets them dont_touch; the clock trees are
+       dont_touch from the tree stage on.
+     - make check-flow traces both kinds of tree (seen failing on the first
+       pass's layout with 1,238 foreign or resized cells); sign-off
+       electrical on the closure layout
+   * - 45
+     - One cell past the new scan_mode tree, the RTL inverter of scan_mode
+       was sized down to INVx1 for the same reason, 362.8 ps at SS.
+     - Moderate
+     - The electrical repair at placement runs with scan_en and scan_mode
+       free, and the cells whose outputs func holds constant behind the test
+       trees are then dont_touch with their nets.
+     - sign-off electrical (13 of 13) on the closure layout
+   * - 46
+     - Bins that widen threefold a level put a test-control tree's upper
+       nets across hundreds of micrometres: 579 ps of slew at the placement
+       estimate, from wire resistance alone.
+     - Moderate
+     - Above the second level the buffers' set is halved until each part
+       holds four within 60 um; repeaters every 80 um from the ports.
+     - the placement stage's slew report by level (stops above 200 ps)
+   * - 47
+     - The SRAM clock pins hung on a BUFx6f came 33 ps after the flops of
+       their leaf and were the tree's latest sinks; scan_clk reached the core
+       mux a buffer later than core_clk; the tree in LVT reached 370.4 ps,
+       9.6 ps inside the limit, and 392.3 ps in shift.
+     - Moderate
+     - BUFx12f at the SRAM pins, one trunk stage per 120 um, and SLVT for
+       the cells that carry the clocks (specification, Clock trees).
+     - make check-clocks: 294.3 ps in func and 300.4 ps in shift at SS
+   * - 48
+     - The hand-off check named no class for a combinational output that
+       drives nothing, which the optimizer's logic rebuilding can leave (a
+       full adder's SN), and a repeater chain that ended only at the held
+       scan-enable root listed its last output as an unconstrained endpoint.
+     - Minor
+     - The check lists unloaded combinational outputs by name as a class of
+       their own; the flops' root buffer stands on the port buffer's net.
+     - make check-views (seen failing on the layout of commit f9860e1)
 
 Lesser points went straight into the plan and the documents: an SRAM read leaves
 about 260 ps, not 290, once the clock-path OCV is charged; the latency bound at the
