@@ -9,11 +9,12 @@ port behaviour are in the Grayling-MCRS specification and the Grayling-MCRS
 interface document.
 
 These notes describe release 2.0, the release 1.2 function laid out anew for a
-core clock of 1562.5 MHz (640 ps), at its first full pass: RTL frozen at commit
-577f504, layout routed, filled and judged once by the whole sign-off run, with timing
-not yet closed. Pins, their order and the register map are those of release 1.2.
-Each figure names the layout and the run that gave it, and the figures of releases
-1.1 and 1.2 stay in those releases' commits.
+core clock of 1562.5 MHz (640 ps): RTL frozen at commit 577f504, and the closure
+layout of commit 19787a9, routed, filled and judged by the whole sign-off run of a
+clean-clone ``make signoff`` (the README gives its verdict and commit). Pins, their
+order and the register map are those of release 1.2. Each figure names the layout and
+the run that gave it, and the figures of releases 1.1 and 1.2 stay in those releases'
+commits.
 
 The layout is correct for a core clock of 1562.5 MHz only. The EPAM hold and the
 stop timeout are counted in core cycles derived from that period (Grayling-MCRS
@@ -23,6 +24,30 @@ hold lasts longer than the deskew buffers allow: at 711.1 ps its 978 cycles are
 buffer, which overflows, drops both channels and poisons the frames in progress. At
 a faster clock the hold falls below the 600 ns of skew and a lagging channel never
 joins. The release 1.2 layout (commit 4c464f2) remains the block for 1406.25 MHz.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+What the chip sees change from release 1.2:
+
+- core_clk runs at 1562.5 MHz and only there (above). The rx clocks, scan_clk and
+  the modes are unchanged.
+- The port budgets are the same absolute times: the output stream and out_ready
+  320 ps, the configuration pair 300 ps, the channel inputs 0.25 ns to 1.15 ns after
+  rxN_clk at the pin (Grayling-MCRS interface, section Port timing). A port register
+  therefore has 640 ps less the external delay; the slack left is under Port timing
+  below.
+- The uncontended latency at the pins is at most 3 rxN_clk cycles plus 24 core_clk
+  cycles, 23.1 ns at 640 ps (Grayling-MCRS interface, section Output stream; release
+  1.2 allowed 24.8 ns). The sustained workload's bench run measured 15.8 ns (whole
+  sign-off run of the clean-clone make signoff of commit 8a507b2).
+- The die is 304.56 um by 154.44 um (release 1.2: 302.94 by 153.63 um), so every
+  pin's coordinates change; names, order, side, layer (M5) and the supply pins on
+  M9 do not. Take the coordinates from the LEF or the pin table below.
+- Power and IR drop (estimates) are under Power below.
+
+Nothing else at the pins changes: the same 393 signal pins, the register map and
+the reset and scan behaviour of release 1.2.
 
 
 Pins
@@ -68,8 +93,11 @@ the stream and configuration, so the chip's routes to them need not cross.
 Each group is spread evenly over its stretch, given as a share of the die width
 from the west end. The table under Pin coordinates gives every pin's place.
 Release 2.0 keeps the pins' order and side. Its layout is new, so the pins'
-coordinates are those of its own die, and ``make check-views`` found the pin table
-below to match its LEF.
+coordinates are those of its own die, 304.56 um by 154.44 um (release 1.2: 302.94 um
+by 153.63 um). The 393 signal pins stand on M5 from x = 3.036 um to 301.500 um, and
+the supply pins are VDD (17 shapes) and VSS (18 shapes) on M9, from the abstract LEF
+of the layout of commit 19787a9; ``make check-views`` found the pin table below to
+match it.
 
 Port timing
 -----------
@@ -82,7 +110,7 @@ at chip level need buffering next to the pins.
 The table gives the slack that each port group leaves inside its budget in
 functional mode, with setup at SS and hold at FF, each timed with the hand-off
 constraints of its corner, from ``make port-timing`` on the release 2.0 layout of
-commit dcf124e. The budgets are the absolute ones of the 1406.25 MHz grade, so a
+commit 19787a9. The budgets are the absolute ones of the 1406.25 MHz grade, so a
 port register has 640 ps less the external delay.
 
 .. list-table::
@@ -93,28 +121,28 @@ port register has 640 ps less the external delay.
      - Hold slack, FF (ps)
      - Release 1.2 at 711.1 ps, setup and hold (ps)
    * - rxN_data, rxN_ctrl, rxN_uncorr
-     - +1,292.3
-     - +187.1
+     - +1,275.4
+     - +193.9
      - +1,303.7, +183.7
    * - core_rst_n, rxN_rst_n
      - +468.9
      - not timed (asynchronous assertion)
      - +423.2
    * - out_ready
-     - +23.3
-     - +32.8
+     - +55.5
+     - +30.7
      - +45.6, +28.7
    * - out_valid, out_data, out_start, out_end, out_bytes, out_error, out_llid
-     - +69.2
-     - +53.3
+     - +98.9
+     - +57.1
      - +80.1, +74.7
    * - cfg_in_valid, cfg_in_data, cfg_out_ready
-     - +13.5
-     - +22.1
+     - +50.8
+     - +19.7
      - +67.4, +19.8
    * - cfg_in_ready, cfg_out_valid, cfg_out_data
-     - +92.8
-     - +76.1
+     - +103.0
+     - +71.1
      - +107.9, +88.2
 
 The channel inputs' setup slack exceeds their internal budget because rxN_clk
@@ -572,7 +600,7 @@ Clocks
        root muxes as one domain under the same limits.
 
 The block's own trees were measured with ``make check-clocks`` on the release 2.0
-layout of commit dcf124e. Insertion is the latest arrival at a register or macro
+layout of commit 19787a9. Insertion is the latest arrival at a register or macro
 clock pin, and skew is the latest minus the earliest arrival over the domain. The
 limits are 380 ps and 60 ps.
 
@@ -588,37 +616,41 @@ limits are 380 ps and 60 ps.
    * - core_clk
      - func
      - SS
-     - 370.4
-     - 47.3
+     - 301.1
+     - 28.4
      - 358.7, 26.7
    * - rx0_clk
      - func
      - SS
-     - 183.3
-     - 3.4
+     - 141.3
+     - 3.3
      - 183.0, 2.4
    * - rx1_clk
      - func
      - SS
-     - 166.6
-     - 2.3
+     - 127.0
+     - 3.1
      - 162.8, 2.7
    * - scan_clk
      - shift
      - SS
-     - 392.3 (over the limit)
-     - 47.3
+     - 306.4
+     - 28.4
      - 368.8, 35.8
    * - scan_clk
      - shift
      - FF
-     - 233.9
-     - 34.4
+     - 197.7
+     - 29.0
      - 221.4, 29.3
 
-The latest sink at SS is the clock pin of bank 0, 370.4 ps in func and 392.3 ps
-through scan_clk in shift, so scan_clk misses its insertion limit by 12.3 ps in this
-first pass. Closure is to take it back under 380 ps.
+Release 2.0 aims at 360 ps in every domain at SS, which leaves room for a metal-only
+ECO and for the chip's own tree, and meets it with 53.6 ps to spare at the worst,
+scan_clk in shift. The cells that carry the clocks are SLVT, and the 14 SRAM clock
+pins are clocked with their neighbouring leaves' flops (281.1 to 292.3 ps at SS in
+func), neither early nor late (Grayling-MCRS specification, section Clock trees).
+The rx trees are 36 to 42 ps shorter than in release 1.2, which moves the channel
+inputs' hold at the pin the safe way.
 
 The three functional clocks are asynchronous to each other, and the block
 synchronizes every crossing inside itself. At chip level they form three
@@ -676,11 +708,12 @@ whole share, and the chip's grid must keep its own drop to the block's pins
 within whatever remains of the chip's budget. The 14 macros draw 31 mW in the
 analysis. The logic's power comes from the activity of the sustained workload.
 
-The whole sign-off run on the release 2.0 layout of commit dcf124e measured a static
-drop of 2.20% on VDD and 1.61% on VSS, both worst at the descriptor macros on the
-east edge, with the block's M9 pin shapes of each rail taken as ideal supplies. The
-block draws 126.6 mW in that run, on the sustained workload at TT with core_clk at
-640 ps (release 1.2: 116.8 mW at 711.1 ps, 1.96% and 1.52%). Both figures are
+The whole sign-off run of the clean-clone make signoff of commit 8a507b2, on the
+release 2.0 layout of commit 19787a9, measured a static drop of 2.24% on VDD and 1.62% on VSS, worst at the descriptor macros on the east edge, with the
+block's M9 pin shapes of each rail (VDD 17, VSS 18) taken as ideal supplies. The
+block draws 126.2 mW in that run, on the sustained workload at TT with core_clk at
+640 ps (first pass 126.6 mW; release 1.2: 116.8 mW at 711.1 ps, 1.96% and 1.52%).
+Both figures are
 estimates, because the SRAMs' power is the fixed figure above.
 
 
@@ -720,7 +753,7 @@ Chain k runs from scan_in[k] to scan_out[k]. The scan flops have only an
 inverted output, so each flop inverts, and a chain of an odd number of flops
 gives scan_in inverted at scan_out. The lengths and the inversion at each flop
 come from the stitched netlist of the release 2.0 layout (21,923 flops, commit
-dcf124e), and its scan shift simulation (``make scan-shift``) passes through all
+19787a9), and its scan shift simulation (``make scan-shift``) passes through all
 eight chains. The chains are stitched by location after the first placement and
 again by clock leaf after the trees, so the flops of one leaf follow each other.
 Release 2.0 is a new layout, and the tester's patterns must be generated from its
@@ -733,8 +766,8 @@ chains exist only in the netlist.
 
 In shift mode scan_clk is one clock domain over the three trees, held to the same
 380 ps of insertion and 60 ps of skew as the functional clocks. It enters at the east
-end, a BUFx12f drives it to the core root mux, which stands half way between the
-core_clk and scan_clk pins, and a line driver and a short chain of BUFx2 before each
+end, one SLVT BUFx12f drives it to the core root mux, which stands half way between
+the core_clk and scan_clk pins, and a line driver and a short chain of BUFx2 before each
 rx root mux bring the rx trees into the core tree's window. The chip's tester clock
 needs no balancing of its own.
 
@@ -743,7 +776,7 @@ Spare cells
 -----------
 
 The core carries 68 spare-cell groups for metal-only ECOs, 748 cells in all, about
-1% of the routed logic cells (77,076 in release 2.0, by ``make check-outline``).
+1% of the routed logic cells (76,339 in release 2.0, by ``make check-outline``).
 Each group holds two NAND2x1, two NOR2x1, two INVx2, a BUFx2, an AO22x1 (which makes
 a 2:1 mux with one of the group's inverters, since the kit has no mux cell) and an
 SDFHx1, with a TIEHIx1 and a TIELOx1 that tie every input. The gates and tie cells
@@ -769,8 +802,8 @@ that reach as a ring around each group.
    * - Layout
      - Logic cells within 20 um of a group, least / median / most
      - Groups under 500
-   * - Release 2.0, commit dcf124e
-     - 2,247 / 3,842 / 5,723
+   * - Release 2.0, commit 19787a9
+     - 2,174 / 3,785 / 5,687
      - none
    * - Release 1.1 (grid)
      - 0 / 3,140 / 5,723
@@ -785,11 +818,10 @@ Hand-off views
 The release 2.0 views are built by ``make views`` into ``build/views``, and the
 command rewrites the pin table of these notes from its LEF. The views of releases
 1.1 and 1.2 are built in clean clones of their commits. The views' figures rest on
-typical-only SRAM models and are estimates where the SRAMs take part. The first-pass
-die is 304.02 um by 154.17 um, with the core 2.16 um inside it (``make
-check-outline`` on the layout of commit dcf124e). The outline derived for closure is
-304.56 um by 154.44 um (Grayling-MCRS specification, section Die), so these views
-are not yet final.
+typical-only SRAM models and are estimates where the SRAMs take part. The die is
+304.56 um by 154.44 um (47,036 um2, within the grade's goal of 47,100 um2), with the
+core 2.16 um inside it (``make check-outline`` on the layout of commit 19787a9, the
+outline that the Grayling-MCRS specification, section Die, derives).
 
 ==========  ==================================================================
 View        Contents
@@ -811,19 +843,21 @@ SDC         functional and shift constraints for SS and for FF
 hand-off SDC in a fresh timing session and requires the same endpoints and slacks as
 the project's constraints, and fails on any unconstrained endpoint that the
 constraints do not name with a reason, except inputs whose every arc the mode's case
-analysis disables. It compares the two Liberty views arc by arc: both must hold the
+analysis disables and outputs of combinational cells whose nets have no load. It compares the two Liberty views arc by arc: both must hold the
 same arcs, and each clock-to-output, clock insertion, minimum period and minimum
 pulse width of the FF view must be at most 0.75 of the SS view's. On the release
-2.0 layout the worst of its 804 arcs is 0.692, the minimum period of core_clk
-(431.7 ps at FF against 623.6 ps at SS); release 1.2's worst was 0.668.
+2.0 layout the worst of its 804 arcs is 0.720, the minimum period of core_clk
+(423.5 ps at FF against 588.4 ps at SS); release 1.2's worst was 0.668.
 On release 1.1 a FF view written in a session with both corners loaded took
 the SS minimum period of every clock (core_clk 681.8 ps where its own corner gives
 457.4) and failed it; its other arcs were its own corner's. The check holds the
 LEF's pins to the interface document and to the pin table above, and runs a
-chip-level trial. On release 2.0 every part passed: 75 unconstrained endpoints in
-func and 107 in shift, each named in the constraints or blocked by the mode's
-constants, no slack differing between the hand-off and project constraints, and the
-trial routed all 393 signal pins with no router marker.
+chip-level trial. On release 2.0 every part passed: 76 unconstrained endpoints in
+func and 108 in shift, each named in the constraints, blocked by the mode's
+constants, or an output of a combinational cell that drives nothing (one, a full
+adder's SN left unloaded by the optimizer's logic rebuilding), no slack differing
+between the hand-off and project constraints, and the trial routed all 393 signal
+pins with no router marker.
 
 The abstract blocks every layer that the block uses over its whole outline, except
 where a pin must be reached. Each signal pin on M5 at the south edge sits in a notch
@@ -843,6 +877,6 @@ spacing of the block's obstructions, or pin without access.
 The Gray-bus table, written by ``make check-gray``, goes with them and names the
 layout that it was timed on. It gives every Gray pointer's worst delay and bit
 spread at both corners against the limits of 500 ps and 150 ps. On the release 2.0
-layout (commit dcf124e) the worst delay is 187.1 ps and the largest spread 34.5 ps,
-both at SS on the write pointer of elastic buffer 1 (release 1.2: 162.3 ps and
+layout (commit 19787a9) the worst delay is 157.7 ps and the largest spread 28.3 ps,
+both at SS on the read pointer of elastic buffer 1 (release 1.2: 162.3 ps and
 27.2 ps).

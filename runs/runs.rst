@@ -216,3 +216,30 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 13,844 routed; 77,076 logic cells and 748 spares
      - ``release_2_0_first_pass.rst``
+   * - Release 2.0 closure, clock cells and test trees (commit 40a894f)
+     - detailed route and sign-off slack and electrical
+     - +53.7 (sign-off +51.7)
+     - 0
+     - +15.8 (sign-off +14.0)
+     - not read
+     - 0
+     - not read
+     - ``release_2_0_closure.rst``
+   * - Release 2.0 closure, constant cones held (commit f9860e1)
+     - detailed route and sign-off slack and electrical
+     - +55.9 (sign-off +57.8)
+     - 0
+     - +15.9 (sign-off +14.8)
+     - not read
+     - 0
+     - not read
+     - ``release_2_0_closure.rst``
+   * - Release 2.0 closure layout (commit 19787a9)
+     - detailed route and whole sign-off run
+     - +51.6 (sign-off +50.1)
+     - 0
+     - +15.8 (sign-off +15.1)
+     - 0 (35 gcell edges over adjusted capacity)
+     - 0
+     - 13,867 routed; 76,339 logic cells and 748 spares
+     - ``release_2_0_closure.rst``

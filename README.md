@@ -9,51 +9,68 @@ grade at a core clock of 1562.5 MHz (640 ps). Releases 1.0 to 1.2 run at 1406.25
 and are rebuilt from their own commits. The specification, interface, review table
 and integration notes are in `doc/`.
 
-![Release 2.0 first full pass, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, signal pins in red on the south edge](doc/layout.png)
+![Release 2.0 closure layout, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, signal pins in red on the south edge](doc/layout.png)
 
 ## Status
 
-**Release 2.0 is at its first full pass, not signed off.** It is the release 1.2
-function, with its 63 contexts and register map, laid out anew for core_clk at 640 ps
-and judged by `signoff/grayling_mcrs_fast.toml` against the locked limits of the
-1562.5 MHz grade. **RTL freeze: commit `577f504`.** The first full pass calls for no
-further RTL change, since both of its misses are physical; from here an RTL change
-needs a reason from a report, a review or a failing test. The layout of commit
-`dcf124e` (the frozen RTL, routed, filled, with GDS and hand-off views) was judged by
-one whole sign-off run and by every own check. The figures below come from that
-layout and those runs unless a row says otherwise. Figures that rest on the SRAMs'
-typical-only views (timing through them, power and IR drop) are estimates.
+**Release 2.0 is signed off at commit `8a507b2` and released (`signoff run --release`: SIGNOFF PASS, 30 passed).** It is the release 1.2 function, with its 63 contexts and register
+map, laid out anew for core_clk at 640 ps and judged by
+`signoff/grayling_mcrs_fast.toml` against the locked limits of the 1562.5 MHz grade,
+which now hold the die goal of 47,100 um2. **RTL freeze: commit `577f504`**, which
+closure kept: both misses of the first pass were physical. The layout is that of
+commit `19787a9` (556 rows, routed, filled, GDS and hand-off views); the commits
+after it change documents and records only, and the figures below come from that
+layout and the runs named, unless a row says otherwise. Figures that rest on the
+SRAMs' typical-only views (timing through them, power and IR drop) are estimates.
 
-One whole `signoff run signoff/grayling_mcrs_fast.toml --record` on that layout, in
-func and shift at SS, TT and FF, gave **SIGNOFF FAIL: 28 passed, failed: electrical**
-(54 minutes; run record Release 2.0 first full pass). The one failing item is the
-slew at SS in both modes on 19 pins of one rebuffered scan-enable branch, 357.3 ps
-against 320 ps. Every other check passed, slack included: setup +14.8 ps (func, SS),
-hold +13.5 ps (shift, FF), bench 18 of 18, gate-level 24 of 24, mutants 28 of 30 and
-19 of 20, planted faults 11 of 11, DRC, LVS, IR drop, the lock (3 of 3) and the
-goals. The run used the working checkout's build of commit `dcf124e`, made by `make
-final views` from committed files. `make signoff` in a clean clone of commit `f7e453d`
-(83 minutes) rebuilt the same layout and gave the same verdict and figures: SIGNOFF
-FAIL, 27 passed (the lock had nothing to compare in the clone), failed: electrical,
-with the own checks failing only on check-clocks (392.3 ps).
+`make signoff` in a clean clone of commit `8a507b2` (84 minutes) rebuilt the layout
+from an empty build, ran every own check (all pass) and one whole `signoff run
+signoff/grayling_mcrs_fast.toml --record`, in func and shift at SS, TT and FF, which
+gave **SIGNOFF PASS: 29 passed** (not applicable: frozen, antenna, rebuilt, levels,
+record; the lock was compared, 3 of 3). Setup +50.1 ps (func, SS, cfg_in_data[31]
+into the register block), hold +15.1 ps (shift, FF, rx0_data[1] into its input
+register); bench 18 of 18, gate-level 24 of 24, planted faults 11 of 11, electrical
+13 of 13 (worst slew 217.4 ps against 320 ps), DRC, LVS, IR drop, power and the
+goals (die 47,036 um2 against 47,100). `signoff run signoff/grayling_mcrs_fast.toml --release` on the same build then gave **SIGNOFF PASS: 30 passed** (the record check 18 of 18 against `runs/signoff.csv`; 37 minutes). Run record Release 2.0
+closure; figures in `runs/signoff.csv`.
 
-Own checks on that layout (`make -k` of the `OWN_CHECKS` of `make signoff`, commit
-`dcf124e`): every one passes but `check-clocks`, which fails on scan_clk in shift at
-SS, 392.3 ps of insertion against 380 ps (latest sink the clock pin of bank 0; the
-core tree in func reaches 370.4 ps there). This is listed in `signoff/pending`
-(`scan_clk_insertion`) and left to closure.
+Hand-off views of release 2.0 from that layout: GDS, LEF, Liberty for SS and for FF
+(each written with its corner alone), the routed netlist, SPEF, and the hand-off SDC
+for func and shift at SS and at FF, built by `make views` into `build/views`. The
+run record Release 2.0 closure lists each file's size and SHA-256 from the clean
+clone; the working build wrote the same files, the GDS but for its date fields. The
+integration notes describe release 2.0 for the chip.
 
-Outline: the first layout at the frozen RTL landed at 61.59% routed in a 2:1 core of
-299.70 x 149.85 um (die 46,871 um2). The outline for closure is derived from it,
-aimed at 61.5%: 556 rows, die 304.56 x 154.44 um (47,036 um2), and a die goal of
-47,100 um2 that is to join the grade's locked limits before closure (specification,
-section Die).
+Own checks on that layout, run by the same `make signoff` in the clean clone: every
+one passes (check-floorplan, check-flow with the designed-tree trace, equiv,
+scan-shift, reset-x, the Gray-bus table at both corners, check-clocks for every
+domain with scan_clk in shift, check-slvt, check-outline, spare-reach, check-views
+with the chip-level pin trial, hold-buffers and port-timing). The working build of
+commit `19787a9` gave the same layout, bit for bit (SHA-256 of the final DEF
+`98414d58...`), and the same own-check figures.
 
-`.ci/run` passed in a clean clone of commit `e097187` with an empty HOME in 24
-minutes (lock N/A there, design 14 of 14, bench 18 of 18, coverage, mutants 28 of 30
-and 19 of 20, the flow to a routed GDS, equivalence 1,991 points, floorplan and flow
-checks, `--early` 4 passed). Its routed DEF is bit for bit the one that the whole run
-judged. The commits after it change documents only.
+Closure (run record Release 2.0 closure) mended both misses of the first pass at
+their causes, in the flow rather than by an ECO on the first pass's database:
+
+- **Scan-enable slew** (357.3 ps against 320 ps): the tree stage's repair, which at
+  high effort sizes all cells for slack and area, had rebuilt a branch of the
+  scan-enable tree for area, because the functional constraints hold it constant and
+  the flow's timer gives a constant net no slew. The placement stage now builds the
+  scan_en and scan_mode trees complete after timing-driven placement and keeps them,
+  and the clock trees, out of every later repair; the electrical repair runs with the
+  test ports free; and `make check-flow` fails on any cell on those trees that their
+  builders did not make (seen failing on the first pass's layout: 1,238 cells).
+- **Clock insertion** (scan_clk 392.3 ps in shift against 380 ps): split into 101.0 ps
+  from the scan_clk pin to the core mux, 245.5 ps of core tree and 45.8 ps of SRAM
+  hook-up. SLVT for the cells that carry the clocks, BUFx12f at the 25 fF SRAM clock
+  pins and one trunk stage for scan_clk took the worst domain to 306.4 ps at SS,
+  inside the 360 ps aim that leaves room for an ECO and the chip's tree.
+
+`.ci/run` passed in a clean clone of commit `8a507b2` with an empty HOME in 26
+minutes 45 seconds, inside its 30-minute aim on the new outline (lock 3 of 3, design
+14 of 14, bench 18 of 18, coverage, mutants, the flow to a routed GDS, equivalence,
+the floorplan and flow checks, `--early` 5 passed). Its routed DEF is bit for bit the
+one that the whole run judged.
 
 Earlier releases stay signed off at 1406.25 MHz in their own commits: release 1.2 at
 `4c464f2` (SIGNOFF PASS, 29 passed; `--release` 30 passed), release 1.1 at `54d45e7`
@@ -75,7 +92,7 @@ in from the lock but used by no configuration at head). Release 2.0 is judged ag
 | 1.0 | `99903a5` | 1406.25 MHz | `make signoff` | 1406.25 MHz limits |
 | 1.1 | `54d45e7` | 1406.25 MHz | `make signoff` | 1406.25 MHz limits |
 | 1.2 | `4c464f2` | 1406.25 MHz | `make signoff`, which first rebuilds release 1.1 from the unchanged tree and checks its DEF's checksum, then builds the ECO on it (`make functional-eco`) | 1406.25 MHz limits |
-| 2.0 (first pass) | head; RTL frozen at `577f504` | 1562.5 MHz | `make signoff` | 1562.5 MHz limits (`signoff/grayling_mcrs_fast.toml`) |
+| 2.0 | `8a507b2` (layout of `19787a9`; RTL frozen at `577f504`) | 1562.5 MHz | `make signoff`, then `signoff run signoff/grayling_mcrs_fast.toml --release` | 1562.5 MHz limits (`signoff/grayling_mcrs_fast.toml`) |
 
 ### What changed from release 1.2, and why
 
@@ -97,7 +114,7 @@ the regenerated cases and the reading around them two more (rows 42 and 43).
 - **Physical means.** Every other failing class (counters, reset fan-out, lookup
   encode, free-pool walker, context loop, configuration inputs) closed by sizing,
   threshold voltage and placement once the router's optimizer was priced for speed
-  (`tools/layout_settings.tcl`). SLVT is 8.7% of logic cells (limit 28%).
+  (`tools/layout_settings.tcl`). SLVT was 8.7% of logic cells at the first pass (limit 28%).
 - **Cases.** At 640 ps a nominal rx period is four core periods, so the cases were
   regenerated at the new period with rx0_clk at 2,560,100 fs and rx1_clk at
   2,559,870 fs, and the resets run's crossing steps at seven phases of both clocks.
@@ -113,70 +130,73 @@ the regenerated cases and the reading around them two more (rows 42 and 43).
 - **Faults.** The six planted faults of the duplicate-LLID logic moved to the new
   configuration, with four on the cycle counts and one on the decoding: the bench
   catches 11 of 11.
+- **Closure.** The outline is the locked goal's 556 rows. The test-control trees are
+  built complete and kept out of repair, the cells that carry the clocks are SLVT,
+  the SRAM clock pins have BUFx12f, and scan_clk has one trunk stage (review rows 44
+  to 48; specification, sections Clock trees and Test-control trees). SLVT is now
+  11.9% of logic cells, 1.8 points of it the clock trees' 1,372 buffers. Nothing changes at the pins
+  but their coordinates on the new die.
 
 ### Targets
 
-Release 2.0 figures come from the layout of commit `dcf124e` at the frozen RTL, its
-whole sign-off run and its own checks, unless a row names another run. Release 1.2
-figures (at 1406.25 MHz, against its own limits) come from the clean-clone `make
-signoff` of commit `4c464f2` and are given for comparison.
+Release 2.0 figures come from the closure layout of commit `19787a9`, the whole
+sign-off run of the clean-clone `make signoff` of commit `8a507b2` and
+its own checks, unless a row names another run. Release 1.2 figures (at 1406.25 MHz,
+against its own limits) come from the clean-clone `make signoff` of commit `4c464f2`
+and are given for comparison.
 
-| Target | Limit (1562.5 MHz grade) | Release 2.0 first pass (`dcf124e`) | Release 1.2 (`4c464f2`) | Run |
+| Target | Limit (1562.5 MHz grade) | Release 2.0 (layout `19787a9`) | Release 1.2 (`4c464f2`) | Run |
 |---|---|---|---|---|
 | Testbench runs, RTL and netlists | all pass | 12 of 12 at 640 ps, gate-level 24 of 24 items | 12 of 12 at 711.1 ps, 24 of 24 | whole sign-off run (bench, gatesim) |
-| Coverage, lines and branches | 90% | 99.4%, 99.0% | 99.6%, 99.2% | whole sign-off run |
+| Coverage, lines and branches | 90% | 99.42%, 99.03% | 99.6%, 99.2% | whole sign-off run |
 | Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off run |
 | Planted faults | all caught | 11 of 11 (duplicate LLIDs 6, cycle counts 4, decoding 1) | 6 of 6 | whole sign-off run (faults) |
 | Goodput of the sustained workload | 100% | 100% | 100% | bench run `workload` |
 | Frame latency, pins to first word | 3 rx + 24 core cycles (23.1 ns at 640 ps) | 15.8 ns | 17.5 ns (limit 24.8 ns) | bench run `workload` |
-| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 77,076 routed logic cells and 748 spares, 66,624 synthesized | 75,888 and 748, 65,579 | `make check-outline`, whole sign-off run |
-| Setup slack, all modes and corners | 0 ps | +14.8 ps (func, SS; estimate) | +37.3 ps | whole sign-off run |
-| Hold slack, all modes and corners | 0 ps | +13.5 ps (shift, FF; estimate) | +12.3 ps | whole sign-off run |
-| Electrical (slew, capacitance, fanout) | within limits | **fails**: slew 357.3 ps against 320 ps on 19 pins | pass | whole sign-off run |
-| Port timing, setup SS / hold FF | 0 ps | out_ready +23.3 / +32.8, stream outputs +69.2 / +53.3, configuration inputs +13.5 / +22.1 ps | +45.6 / +28.7, +80.1 / +74.7, +67.4 / +19.8 | `make port-timing` |
-| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 187.1 ps, 34.5 ps | 162.3 ps, 27.2 ps | `make check-gray` |
-| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 47.3, 4.1, 2.3 ps | 26.7, 2.4, 2.7 ps | `make check-clocks` |
-| Insertion delay, core_clk, rx0_clk, rx1_clk | 380 ps | 370.4, 183.3, 166.6 ps (SS) | 358.7, 183.0, 162.8 ps | `make check-clocks` |
-| scan_clk in shift, insertion and skew | 380 ps, 60 ps | **392.3 ps**, 47.3 ps (SS); 233.9 ps, 34.4 ps (FF) | 368.8, 35.8 ps (SS) | `make check-clocks` |
-| SLVT share of logic cells | 28% | 8.68% | 6.03% | `make check-slvt` |
-| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal | 61.59%, 2.0000, 46,871 um2 (derived goal 47,100 um2) | 61.81%, 46,541 um2 (goal 47,200) | `make check-outline` |
-| Spare groups' reach, logic cells within 20 um | at least 500 each | 2,247 to 5,723 | 0 to 5,723 (grid, release 1.1 placement) | `make spare-reach` |
-| Static IR drop per rail | 3% | 2.20% VDD, 1.61% VSS (estimate) | 1.96%, 1.52% | whole sign-off run |
-| Power | none | 126.6 mW (estimate) | 116.8 mW | whole sign-off run |
+| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 76,339 routed logic cells and 748 spares, 66,624 synthesized | 75,888 and 748, 65,579 | `make check-outline`, whole sign-off run |
+| Setup slack, all modes and corners | 0 ps | +50.1 ps (func, SS) | +37.3 ps | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +15.1 ps (shift, FF) | +12.3 ps | whole sign-off run |
+| Electrical (slew, capacitance, fanout) | within limits | pass; worst slew 217.4 ps, capacitance 11.97 fF of 23.04 (no fanout limit is set) | pass | whole sign-off run |
+| Port timing, setup SS / hold FF | 0 ps | out_ready +55.5 / +30.7, stream outputs +98.9 / +57.1, configuration inputs +50.8 / +19.7 ps | +45.6 / +28.7, +80.1 / +74.7, +67.4 / +19.8 | `make port-timing` |
+| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 157.7 ps, 28.3 ps | 162.3 ps, 27.2 ps | `make check-gray` |
+| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 28.4, 3.5, 3.2 ps | 26.7, 2.4, 2.7 ps | `make check-clocks` |
+| Insertion delay, core_clk, rx0_clk, rx1_clk (aim 360 ps) | 380 ps | 301.1, 141.3, 127.0 ps (SS) | 358.7, 183.0, 162.8 ps | `make check-clocks` |
+| scan_clk in shift, insertion and skew (aim 360 ps) | 380 ps, 60 ps | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 368.8, 35.8 ps (SS) | `make check-clocks` |
+| SLVT share of logic cells | 28% | 11.87% | 6.03% | `make check-slvt` |
+| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal 47,100 um2 | 61.42%, 2.0000, 47,036 um2 | 61.81%, 46,541 um2 (goal 47,200) | `make check-outline` |
+| Spare groups' reach, logic cells within 20 um | at least 500 each | 2,174 to 5,687 | 0 to 5,723 (grid, release 1.1 placement) | `make spare-reach` |
+| Static IR drop per rail | 3% | 2.24% VDD, 1.62% VSS (estimate) | 1.96%, 1.52% | whole sign-off run |
+| Power | none | 126.2 mW (estimate) | 116.8 mW | whole sign-off run |
 | DRC | 0 | 0 router markers, 0 sign-off violations | 0, 0 | flow, whole sign-off run |
 | Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points | proved, 1,991 | `make equiv` |
 | Scan chains | 8, shift through every chain, SRAMs idle | 8 pass; six core chains of 3,430 or 3,431 flops, two of 671 | 8 pass | `make scan-shift` |
 | Control outputs after reset | never unknown | pass | pass | `make reset-x` |
-| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 75 and 107 unconstrained, all named or blocked; FF view at most 0.692 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 112; 0.668; 393 of 393 | `make check-views` |
-| Hold buffers | none | 2,609, of which 1,074 on scan hops | 2,183, 899 | `make hold-buffers` |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 76 and 108 unconstrained, all named, blocked or unloaded; FF view at most 0.720 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 112; 0.668; 393 of 393 | `make check-views` |
+| Hold buffers | none | 2,268, of which 1,108 on scan hops | 2,183, 899 | `make hold-buffers` |
+| Foreign cells on the designed test-control and clock trees | none | 0 (1,138 and 1,372 designed buffers) | not checked | `make check-flow` |
 
 Closed for release 2.0: the fold of release 1.2 and the new configuration, the cycle
 counts derived from one period constant with their derivations, the regenerated cases
 and their comparison, the timing triage at 640 ps, the out_ready change and the two
-decoding corrections, review rows 37 to 43 each with its test or run, the layout at the
-frozen RTL through routing, fill, GDS and views, spare groups by logic density, the
-outline derived for closure, and the own checks listed above.
+decoding corrections, the layout at the frozen RTL, spare groups by logic density,
+the outline from the locked goal, the scan-enable slew and the clock insertion at
+their causes, review rows 37 to 48 each with its test or run, and the own checks
+listed above. Sign-off: the clean-clone `make signoff` of commit `8a507b2`, SIGNOFF PASS with every own check passing.
 
 Open, listed in `signoff/pending` with their figures:
 
-- `slew_scan_enable`: electrical slew of the whole run, 19 pins, worst 357.3 ps
-  against 320 ps at SS, on a scan-enable branch that setup repair rebuffered with an
-  INVx1 driving ten inverters. To be mended by a scripted ECO stage at closure.
-- `scan_clk_insertion`: `make check-clocks`, scan_clk in shift at SS reaches 392.3 ps
-  against the specification's 380 ps, at the clock pin of bank 0 (core_clk in func
-  370.4 ps there). Left to closure.
 - `mutant_survivors`: three mutants survive, each without effect at any port or
   register under legal inputs (the reset value of the core-state synchronizer's
   second stage, the rx running flag stuck on in the elastic buffer's write window,
   and one outstanding counter's increment ignoring the first edge of a reset, argued
-  from the RTL, not proved). Best figure 28 of 30 and 19 of 20.
+  from the RTL, not proved). Best figure 28 of 30, 19 of 20.
 
 Misses and weaknesses, not failures of a check:
 
 - Release 2.0: the mutant draw lands in none of the new logic (the derived counts, the
   lane-0 /S/ rule, the empty-frame count); eleven planted faults stand in for it. The
   new other-drop queue's saturation branch is not reached by any run, like the loss
-  queue's (coverage 99.42% of lines, 99.03% of branches).
+  queue's.
 - Release 2.0: the skid FIFO kept its depth, against the plan's extra entry; the
   argument is in the specification and the backpressure run, and a random
   comparison of the old and new FIFO found no difference, but no proof was run.
@@ -186,16 +206,20 @@ Misses and weaknesses, not failures of a check:
   group, and groups may stand 4 um apart.
 - Release 2.0: the cases ran with one seed; the rx offsets sweep 0.9 to 4.7 core
   periods a run, so the shortest runs see less than one full sweep on channel 0.
-- Release 2.0: the core tree's insertion at SS is 370.4 ps, 9.6 ps inside its limit,
-  and the scan_clk miss above comes from the same tree.
-
-
+- Release 2.0 closure: the designed test-control trees are held by dont_touch from
+  placement on, so a later move of their loads is not repaired; the flow checks their
+  slew only at placement (119.8 ps, bound 200 ps), and sign-off's electrical check is
+  what judges them routed. The cells held constant behind them are found by the
+  timer's constant values in func alone.
+- Release 2.0 closure: the clock ideas were judged on one placement and thread count,
+  and no other seed was drawn. The hand-off check accepts a combinational output that
+  drives nothing (one full adder's SN here) as a class of its own, by name.
 - The kit's SDFH has an unconditional hold arc from CLK to D, so the functional D paths
   keep a hold check in shift mode, and the shift hold pass pads the gated flops' D
-  paths too. Release 2.0 has 2,609 hold buffers: 1,256 functional, 1,074 on scan
-  hops, 274 at SRAM inputs and 5 at ports (`make hold-buffers`), not split further by
+  paths too. Release 2.0 has 2,268 hold buffers: 916 functional, 1,108 on scan
+  hops, 231 at SRAM inputs and 13 at ports (`make hold-buffers`), not split further by
   cause.
-- The scan clock chains are tuned at the slow corner only (release 2.0: 34.4 ps of
+- The scan clock chains are tuned at the slow corner only (release 2.0: 29.0 ps of
   skew at FF, against 60).
 - From release 1.2: a DUPLICATE_LLID set meeting a write-one clear in the same cycle
   (the set wins) cannot be aimed at from the ports and is not tested; a planted fault
@@ -306,7 +330,8 @@ full size from synthesis through detailed routing, fill and GDS, proves the rout
 netlist equal to the RTL (`make equiv`), checks the floorplan and scan targets
 (`make check-floorplan`), fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro, an open supply pin, an unrouted net, a router DRC
-marker or negative slack that `signoff/pending` does not list (`make check-flow`), and
+marker, negative slack or a cell on the designed test-control and clock trees that
+their builders did not make, unless `signoff/pending` lists it (`make check-flow`), and
 runs `signoff run --early` on the placed design. It aims at 30 minutes. The planted
 faults, gate-level runs and everything after routing are left to `make signoff`.
 
