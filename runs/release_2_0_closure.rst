@@ -77,17 +77,42 @@ routed layout had 359.0 ps at the latest register and 370.4 ps at bank 0 in func
 the tree grew 15.6 ps at the registers from the tree stage to the routed layout, and
 the SRAM hook-up put the macro pins 11.4 ps past the latest register.
 
-Each idea was judged on the closure placement at the clock-tree stage, from the
-saved database with placement parasitics and one corner a session, in three runs side
-by side (latest sink, SS):
+Each idea was judged on the closure placement (commit 40a894f's placement stage) at
+the clock-tree stage, from the saved database with placement parasitics, one corner
+and one mode a session, in three runs side by side. Insertion is the latest arrival
+at a register or macro clock pin, skew the latest minus the earliest, in ps:
 
-==================================================  ===========  ===========  =========
-Tree stage, closure placement                       func (ps)    shift (ps)   spread
-==================================================  ===========  ===========  =========
-Release 1.2's tree scripts                          355.3        383.7        26.4
-BUFx12f at the SRAM pins, one trunk stage a 120 um  335.0        346.4        31.7
-Both, and SLVT for the cells that carry the clocks  302.7        311.9        24.0
-==================================================  ===========  ===========  =========
+======================================  =============  =============  ===========  ===========  =============
+Tree stage, closure placement           core_clk SS    core_clk FF    rx0 / rx1    rx0 / rx1    scan_clk
+                                                                      SS           FF           shift SS / FF
+======================================  =============  =============  ===========  ===========  =============
+Release 1.2's tree scripts              355.3 / 36.6   213.4 / 30.1   198.6 /      113.6 /      383.7 / 36.5,
+                                                                      168.9        94.3         228.7 / 30.1
+BUFx12f at the SRAM pins, one trunk     335.0 / 31.6   207.1 / 29.9   181.8 /      103.9 /      346.4 / 31.6,
+stage a 120 um                                                        156.3        90.3         211.3 / 29.9
+Both, and SLVT for the clock cells      302.7 / 24.1   200.7 / 24.8   150.2 /      92.4 /       311.9 / 24.1,
+                                                                      130.7        81.0         204.7 / 24.8
+======================================  =============  =============  ===========  ===========  =============
+
+The rx trees' skew stayed within 1.1 to 2.5 ps in every line. Routed, by make
+check-clocks (insertion / skew in ps):
+
+=========================  ================  ================
+Domain, corner             First pass        Closure
+                           (dcf124e)         (19787a9)
+=========================  ================  ================
+core_clk, SS               370.4 / 47.3      301.1 / 28.4
+core_clk, FF               219.3 / 34.4      195.8 / 23.8
+rx0_clk, SS                183.3 / 3.4       141.3 / 3.3
+rx0_clk, FF                106.6 / 4.1       87.9 / 3.5
+rx1_clk, SS                166.6 / 2.3       127.0 / 3.1
+rx1_clk, FF                93.6 / 2.3        79.7 / 3.2
+scan_clk in shift, SS      392.3 / 47.3      306.4 / 28.4
+scan_clk in shift, FF      233.9 / 34.4      197.7 / 29.0
+=========================  ================  ================
+
+The first two ideas were routed only together with the third: the tree-stage
+figures alone judge them apart.
 
 The SRAM buffer took the macro pins from 10 ps after the latest register to 0.4 ps
 before it, and the single trunk stage took scan_clk's extra over core_clk from 28.4
