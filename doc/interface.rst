@@ -369,6 +369,24 @@ build, and the context registers exist for i below CONTEXTS.
      - RW1C
      - 0
      - the same for parser 1
+   * - 0x00E
+     - REVISION
+     - 15:8
+     - RO
+     - 0x02
+     - base-layer revision, 2 on every layout of release 2.x (release 2.1)
+   * -
+     -
+     - 7:0
+     - RO
+     - 0x01
+     - metal revision, 1 on release 2.1
+   * -
+     -
+     - 31:16
+     - RO
+     - 0
+     - reserved, zero
    * - 0x010 to 0x01B
      - counters
      - 31:0
@@ -403,6 +421,22 @@ build, and the context registers exist for i below CONTEXTS.
 Every other address answers status 2, and so do the context registers for i
 from CONTEXTS to 63. Releases 1.0 and 1.1 have no DUPLICATE_LLID and answer
 status 2 at 0x008 as well.
+
+REVISION is new in release 2.1 and reads 0x00000201 there. It is read only: a
+write to it is answered ok, has no effect, and its response word 1 is zero.
+Releases 1.0 to 2.0 answer status 2 at 0x00E. Software tells the releases
+apart with two reads:
+
+- 0x008 answered with status 2: release 1.0 or 1.1.
+- 0x008 answered ok and 0x00E answered with status 2: release 1.2 or 2.0
+  (the two differ only in the core clock that they are built for).
+- 0x00E answered ok: bits 15:8 give the base-layer revision and bits 7:0 the
+  metal revision, 0x0201 for release 2.1. A later metal change of the
+  release 2.0 layout keeps bits 15:8 at 2 and counts bits 7:0 up.
+
+The single-bit neighbours of 0x00E keep their meaning: 0x006 (FREE_BLOCKS) and
+0x10E (CTX_TAG[14]) answer as before, and every other address that differs from
+0x00E in one bit answers status 2.
 
 DUPLICATE_LLID is new in release 1.2. Writing 1 to a bit clears it, and
 writing 0 leaves it as it is. A bit is set whether or not its channel is
