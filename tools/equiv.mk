@@ -28,7 +28,8 @@ EQUIV_STAGES = SYNTH_OUT=$(EQUIV_OUT)/synth $(PINNED) gatesyn \
 # JOB AND CHECK
 EQUIV_JOB = python3 tools/equiv_job.py write --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) \
   --folder $(EQUIV_OUT) --libs $(EQUIV_LIBS) --remove-port $(EQUIV_SCAN_OUTPUTS) \
-  --constant scan_en=0 scan_mode=0 --spare-groups $(SPARE_GROUPS) --threads $(THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
+  --constant scan_en=0 scan_mode=0 --spare-groups $(SPARE_GROUPS) --threads $(THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY) \
+  $(if $(EQUIV_USED_FLOPS),--used-flops $(EQUIV_USED_FLOPS) --synth $(SYNTH_OUT)/$(TOP).v)
 
 # The checker refuses a path through a symbolic link, and build/ may be one.
 EQUIV_CHECK = cd "$$(realpath $(EQUIV_OUT))" && \

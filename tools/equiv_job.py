@@ -44,14 +44,43 @@ SPARE_FLOP = re.compile(r"^\s*SDFH\w*\s+(spare_\d+_flop\d+)\s*\(.*?\);[ \t]*\n",
 SPARE_FLOPS_PER_GROUP = 1
 
 
-def remove_spare_flops(text, groups):
-    removed = SPARE_FLOP.findall(text)
+def remove_spare_flops(text, groups, used):
+    found = SPARE_FLOP.findall(text)
     expected = groups * SPARE_FLOPS_PER_GROUP
-    if len(removed) != expected:
-        fail(f"{len(removed)} spare flops in the netlist, expected {expected} for {groups} spare groups")
-    if len(set(removed)) != len(removed):
+    if len(found) != expected:
+        fail(f"{len(found)} spare flops in the netlist, expected {expected} for {groups} spare groups")
+    if len(set(found)) != len(found):
         fail("a spare flop is named twice in the netlist")
-    return SPARE_FLOP.sub("", text), removed
+    for name in used:
+        if name not in found:
+            fail(f"used spare flop {name} is not a spare flop of the netlist")
+    removed = [name for name in found if name not in used]
+    text = SPARE_FLOP.sub(lambda match: match.group(0) if match.group(1) in used else "", text)
+    return text, removed
+
+
+# A spare flop that a metal change put to use takes the name of its RTL register, as
+# synthesis of the changed RTL writes it, so that the checker pairs the two.
+def used_flops(listing, synth):
+    used = {}
+    if not listing:
+        return used
+    names = re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", Path(synth).read_text(), re.M)
+    for line in Path(listing).read_text().splitlines()[1:]:
+        spare, register = line.split("\t")
+        matches = [name for name in names if name.lstrip("\\").split("$")[0] == register]
+        if len(matches) != 1:
+            fail(f"register {register} of {spare}: {len(matches)} flops of that name in {synth}")
+        used[spare] = matches[0]
+    return used
+
+
+def rename(text, used):
+    for spare, name in used.items():
+        text, count = re.subn(rf"^(\s*SDFH\w*\s+){spare}(\s*\()", lambda m: f"{m.group(1)}{name} {m.group(2)}", text, flags=re.M)
+        if count != 1:
+            fail(f"cannot rename {spare} in the netlist copy")
+    return text
 
 
 def quoted(items):
@@ -85,10 +114,13 @@ def write(args):
         if port in port_names(reference_text, "output"):
             fail(f"{port} is still an output of the reference")
 
-    netlist, spares = remove_spare_flops(strip_outputs(args.netlist, args.remove_port, top), args.spare_groups)
-    (inputs / "netlist.v").write_text(netlist)
+    used = used_flops(args.used_flops, args.synth)
+    netlist, spares = remove_spare_flops(strip_outputs(args.netlist, args.remove_port, top), args.spare_groups, used)
+    (inputs / "netlist.v").write_text(rename(netlist, used))
     (folder / "spare_flops.txt").write_text("".join(f"{name}\n" for name in spares))
     print(f"equivalence: {len(spares)} spare flops left out of the netlist copy")
+    for spare, name in used.items():
+        print(f"equivalence: used spare flop {spare} compared as {name}")
 
     # JOB FILE
     # Paths stay relative, since the checker runs in the real folder with its inputs below it.
@@ -193,6 +225,8 @@ def main():
     job.add_argument("--remove-port", nargs="+", default=[])
     job.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE")
     job.add_argument("--spare-groups", type=int, required=True, help="spare groups of the layout, one flop each")
+    job.add_argument("--used-flops", help="table of spare flops in use and their RTL registers")
+    job.add_argument("--synth", help="synthesized netlist, for the names of those registers")
     job.add_argument("--threads", type=int, required=True)
     job.add_argument("--wall", type=int, required=True, help="seconds")
     job.add_argument("--memory", type=int, required=True, help="GB")
