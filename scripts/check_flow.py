@@ -85,7 +85,7 @@ def read_instances(path):
     return names
 
 
-def trace_trees(path, netlist):
+def trace_trees(path, netlist, used=frozenset()):
     """Cells on each designed tree, and those that its builder did not make."""
     masters, port_net, net_pins, pin_net = read_connections(path)
     synthesized = read_instances(netlist)
@@ -118,7 +118,7 @@ def trace_trees(path, netlist):
                     output = "Y"
                     if kind == "test" and master not in TEST_MASTERS:
                         strangers.append((port, inst, f"{master}, resized"))
-                elif not SPARE.match(inst):
+                elif not SPARE.match(inst) or (inst in used and pin != "CLK"):
                     strangers.append((port, inst, master))
                     if BUFFER.match(master) and pin == "A":
                         output = "Y"
@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--macros", type=int, required=True, help="macro count of the design")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF, for the designed trees")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, whose cells are the RTL's")
+    parser.add_argument("--used", help="table of the spares that a metal change uses (column 3), which are logic now")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -173,7 +174,10 @@ def main():
 
     # DESIGNED TREES
     try:
-        designed, strangers = trace_trees(args.layout, args.netlist)
+        used = set()
+        if args.used:
+            used = {line.split("\t")[2] for line in Path(args.used).read_text().splitlines()[1:]}
+        designed, strangers = trace_trees(args.layout, args.netlist, used)
     except (OSError, ValueError) as error:
         failures.append(f"cannot trace the designed trees: {error}")
     else:

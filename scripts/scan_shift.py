@@ -18,6 +18,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 SPARE = re.compile(r"^spare_\d+_")
 SPARE_FLOPS_PER_GROUP = 1
 TIE_LOW = "TIELOx1"
+TIE_HIGH = "TIEHIx1"
 TRACE_BUFFER = re.compile(r"^BUF")
 TRACE_INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -297,7 +298,7 @@ def read_chains(path):
     return ordered, {chain: clocks[chain].pop() for chain in clocks}
 
 
-def check_chains(design, chains, spare_groups):
+def check_chains(design, chains, spare_groups, used=()):
     netlist = design.netlist
     if "scan_in" not in netlist.ports or "scan_out" not in netlist.ports:
         raise CheckError("the netlist has no scan_in or scan_out port")
@@ -327,14 +328,21 @@ def check_chains(design, chains, spare_groups):
         elif name not in on_chain:
             problems.append(f"{name} is a scan flop on no chain")
 
-    # Spare flops stay off the chains, with D, SI and SE on a low tie cell.
+    # Spare flops stay off the chains, with D, SI and SE on a low tie cell. One that a
+    # metal change uses is a functional flop off the chains: only its D is free.
+    for name in sorted(set(used) - set(spares)):
+        problems.append(f"{name} is named as a spare flop in use but is no spare scan flop of the netlist")
     for name in sorted(spares):
         if name in on_chain:
             problems.append(f"spare flop {name} is on a chain")
-        for pin in ("D", "SI", "SE"):
+        for pin in ("SI", "SE") if name in used else ("D", "SI", "SE"):
             source, _, inversions = design.trace_back(design.pin(name, pin))
             if source in (None, "port") or base_name(design.cell(source)) != TIE_LOW or inversions % 2:
                 problems.append(f"spare flop {name}: {pin} is not tied low")
+        if name in used:
+            source, _, _ = design.trace_back(design.pin(name, "D"))
+            if source is None or (source != "port" and base_name(design.cell(source)) in (TIE_LOW, TIE_HIGH)):
+                problems.append(f"spare flop {name} is named in use but its D is tied")
     if len(spares) != spare_groups * SPARE_FLOPS_PER_GROUP:
         problems.append(f"{len(spares)} spare flops, expected {spare_groups * SPARE_FLOPS_PER_GROUP} "
                         f"for {spare_groups} spare groups")
@@ -521,7 +529,8 @@ def write_tables(path, design, elements, summary, chain_ends, plain_ends):
 def prepare(args):
     design = Design(Netlist(args.netlist), port_directions([args.cells, *args.models]))
     chains, clocks = read_chains(args.chains)
-    elements, summary, spares, problems = check_chains(design, chains, args.spare_groups)
+    used = [line.split("\t")[0] for line in Path(args.used_flops).read_text().splitlines()[1:]] if args.used_flops else []
+    elements, summary, spares, problems = check_chains(design, chains, args.spare_groups, used)
 
     members = {element[2] for element in elements}
     false_paths = read_false_paths(args.sdc)
@@ -533,7 +542,7 @@ def prepare(args):
         print(f"chain {chain}: {clocks.get(chain, '?')}, {length} flops, {inverters} inverting links, "
               f"scan_out {'inverted' if output_inversion else 'direct'}, scan_out = scan_in "
               f"{'inverted' if parity else 'direct'} after {length} shifts")
-    print(f"spare flops: {len(spares)}, counted apart from the chains")
+    print(f"spare flops: {len(spares)}, counted apart from the chains, {len(used)} of them in use: {' '.join(used) or 'none'}")
     for line in report:
         print(f"false path {line}")
     if problems:
@@ -576,6 +585,7 @@ def main():
     tables.add_argument("--models", nargs="+", required=True, help="macro models")
     tables.add_argument("--out", required=True, help="SystemVerilog include to write")
     tables.add_argument("--spare-groups", type=int, required=True, help="spare groups of the layout, one flop each")
+    tables.add_argument("--used-flops", help="table of the spare flops that a metal change uses")
 
     verdict = commands.add_parser("judge", help="fail unless a simulation log holds its pass line")
     verdict.add_argument("--log", required=True)

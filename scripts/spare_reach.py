@@ -34,9 +34,11 @@ def read_cells(path, sizes):
     design = read_layout(path)
     logic = []
     groups = {}
+    members = {}
     for component in design["components"]:
         spare = GROUP.match(component["name"])
         if spare:
+            members.setdefault(spare.group(1), []).append(component["name"])
             x, y = centre(component, sizes)
             width, height = sizes[component["master"]]
             west, south, east, north = groups.get(spare.group(1), (x, y, x, y))
@@ -46,7 +48,7 @@ def read_cells(path, sizes):
             logic.append(centre(component, sizes))
     if not logic:
         raise CheckError(f"{path}: no logic cells")
-    return logic, groups
+    return logic, groups, members
 
 
 def count_within(logic, points, radius):
@@ -72,6 +74,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cell and macro sizes")
     parser.add_argument("--groups", type=int, required=True, help="spare groups that the flow places")
+    parser.add_argument("--used", help="table of the spares that a metal change uses (column 3)")
     parser.add_argument("--radius", type=float, default=20.0, help="reach of a group, um")
     # About half of a group's share of 75,000 cells, and below the 700 or so that a group
     # in a core corner reaches at the mean density of the logic.
@@ -83,18 +86,28 @@ def main():
 
     try:
         sizes = read_sizes(arguments.lef)
-        logic, groups = read_cells(arguments.layout, sizes)
-    except (OSError, CheckError, ValueError) as error:
+        logic, groups, members = read_cells(arguments.layout, sizes)
+        used = set()
+        if arguments.used:
+            used = {line.split("\t")[2] for line in open(arguments.used).read().splitlines()[1:]}
+    except (OSError, CheckError, ValueError, IndexError) as error:
         print(f"SPARE REACH ERROR: {error}")
         return 2
 
     names = sorted(groups, key=int)
     points = [((groups[name][0] + groups[name][2]) / 2, (groups[name][1] + groups[name][3]) / 2) for name in names]
     counts = count_within(logic, points, arguments.radius)
-    for name, (x, y), count in zip(names, points, counts):
-        print(f"spare_reach group {name} x={x:.2f} y={y:.2f} cells={count}")
-
     failures = []
+    spares = {cell for cells in members.values() for cell in cells}
+    for cell in sorted(used - spares):
+        failures.append(f"{cell} is listed as a spare in use but is no spare of the layout")
+    for name, (x, y), count in zip(names, points, counts):
+        taken = sorted(cell for cell in members[name] if cell in used)
+        note = f" used={len(taken)} ({' '.join(taken)})" if taken else ""
+        print(f"spare_reach group {name} x={x:.2f} y={y:.2f} cells={count}{note}")
+    if arguments.used:
+        print(f"spares in use: {len(used)} in {sum(1 for name in names if set(members[name]) & used)} groups")
+
     if len(names) != arguments.groups:
         failures.append(f"{len(names)} spare groups in the layout, the flow places {arguments.groups}")
     if counts:

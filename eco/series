@@ -1,0 +1,2 @@
+rtl.patch
+bench.patch
