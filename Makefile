@@ -189,7 +189,7 @@ revision-slack: $(FLOW_OUT)/final.gds
 metal-eco:
 	$(MAKE) METAL=0 final
 	$(MAKE) METAL=0 metal-source
-	$(MAKE) METAL=1 final
+	$(MAKE) METAL=1 synth final
 
 $(eval $(call stamp,gds,$(FLOW_OUT)/final.def flow/gds.py,$(PLATFORM_DIR)))
 $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
@@ -359,7 +359,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
 	$(MAKE) metal-source
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/ci_metal_function
-	$(MAKE) METAL=1 final
+	$(MAKE) METAL=1 synth final
 	$(MAKE) METAL=1 equiv
 	$(MAKE) METAL=1 check-flow metal-report
 
@@ -398,7 +398,7 @@ signoff:
 	@mkdir -p build/logs
 	$(MAKE) -k $(OWN_CHECKS) > build/logs/own_checks.log 2>&1; echo $$? > build/logs/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) --record; echo $$? > build/logs/signoff.status
-	{ $(MAKE) metal-source && $(MAKE) METAL=1 final views; } > build/logs/metal_build.log 2>&1; echo $$? > build/logs/metal_build.status
+	{ $(MAKE) metal-source && $(MAKE) METAL=1 synth final views; } > build/logs/metal_build.log 2>&1; echo $$? > build/logs/metal_build.status
 	$(MAKE) METAL=1 -k $(METAL_OWN_CHECKS) > build/logs/metal_own_checks.log 2>&1; echo $$? > build/logs/metal_own_checks.status
 	signoff run signoff/$(TOP)_metal.toml --record; echo $$? > build/logs/metal_signoff.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat build/logs/$$step.status)"; done

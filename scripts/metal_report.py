@@ -49,6 +49,25 @@ def shapes(text):
     return found
 
 
+def length(text, units):
+    """Routed wire length of a net in um, from its segments' end points."""
+    total = 0
+    routing = text.split("+ USE", 1)[-1]
+    for part in STATEMENT.split(routing):
+        match = SEGMENT.match(part.strip())
+        if not match:
+            continue
+        body = re.sub(r"RECT\s*\([^)]*\)", "", match.group(2))
+        x = y = None
+        for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", body):
+            nx = x if px == "*" else int(px)
+            ny = y if py == "*" else int(py)
+            if x is not None:
+                total += abs(nx - x) + abs(ny - y)
+            x, y = nx, ny
+    return total / units
+
+
 def pins(text):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+", 1)[0]))
 
@@ -62,12 +81,13 @@ def main():
 
     base_cells, base_wires = sections(args.base)
     cells, wires = sections(args.changed)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(args.changed).read_text()[:5000]).group(1))
     added = sorted(set(cells) - set(base_cells))
     removed = sorted(set(base_cells) - set(cells))
     changed = sorted(name for name in cells if name in base_cells and cells[name] != base_cells[name])
     print(f"instances: {len(cells)}, added {len(added)}, removed {len(removed)}, moved or resized {len(changed)}")
 
-    rows = ["net\tkind\tpins_before\tpins_after\tlayers_removed\tlayers_added"]
+    rows = ["net\tkind\tpins_before\tpins_after\tlength_before_um\tlength_after_um\tlayers_removed\tlayers_added"]
     masks = Counter()
     kinds = Counter()
     for name in sorted(set(wires) | set(base_wires)):
@@ -85,6 +105,7 @@ def main():
         kinds[kind] += 1
         masks.update(set(gone) | set(drawn))
         rows.append("\t".join([name, kind, str(len(pins(before or ""))), str(len(pins(after or ""))),
+                               f"{length(before or '', units):.1f}", f"{length(after or '', units):.1f}",
                                " ".join(f"{layer}:{count}" for layer, count in sorted(gone.items())) or "-",
                                " ".join(f"{layer}:{count}" for layer, count in sorted(drawn.items())) or "-"]))
     Path(args.out).write_text("\n".join(rows) + "\n")
