@@ -6,8 +6,8 @@ requirements and the plan alone. Every finding came with a failing case that
 could be worked through by hand. The fixes are part of the Grayling-MCRS
 specification, and every row names the testbench run, Murphi model or flow
 check that covers it. A second review of the revised plan added four cases,
-listed after the first fifteen. Release 1.0's layout and the release 1.1 and 1.2
-plans were reviewed later, and their findings follow.
+listed after the first fifteen. Release 1.0's layout and the plans of releases 1.1
+to 2.1 were reviewed later, and their findings follow.
 
 
 Review of the plan
@@ -619,3 +619,70 @@ cells limit lets 225,000 cells pass. The size check allows 1.5 times the setting
 150,000, twice the planned 75,000, because synthesis settings alone move the count by
 half; the planned size is held by the project's own count of routed logic cells, which
 the README reports against 75,000.
+
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 adds a read-only REVISION register at 0x00E, made in metal only on the
+release 2.0 layout with its spare cells. The plan was reviewed once by reading,
+against the requirements and the plan, for faults in ordinary operation, at limits,
+in errors and mode changes, and against the budgets. Its three findings are rows 49
+to 51. Row 52 was found by equivalence on the first ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 49
+     - A spare flop loaded a cycle early holds the previous request's decode:
+       write 0x006 then read 0x00E answers status 2, read 0x00E then read
+       0x009 answers ok. Decoding the input word instead fails on writes and
+       puts spare gates behind the 300 ps input budget.
+     - Serious
+     - The spare flop registers the decode of the held request_address_q at
+       the end of the lookup stage, for the commit stage (release 2.1).
+     - config run (back-to-back pairs, both orders)
+   * - 50
+     - The whole-address compare does not fit the lookup stage in x1 spare
+       gates some 30 um apart, and driving every value bit from a tie-fed
+       mux would spend sixteen AO22s for nothing.
+     - Serious
+     - The hit is used in the commit stage, only the value's one-bits (0 and
+       9) and the free count's bits get a gate, and the slack at every
+       connection point was measured on the release 2.0 database first.
+     - run record Release 2.1 trial on the release 2.0 layout; sign-off
+       timing of the ECO layout
+   * - 51
+     - Probes of 0x009 to 0x00F cannot catch a decode that ignores bits
+       15:4; leaving out bit 8 alone is not visible at all, since 0x10E is a
+       TAG read.
+     - Moderate
+     - The bench probes all sixteen single-bit neighbours of 0x00E, and a
+       planted fault ignores bit 12.
+     - config run; fault revision_ignores_bit_12
+   * - 52
+     - Taking over every functional load of a register output also took its
+       own hold: the enable's mux reads the register's QN, so a register held
+       the taken-over value (found by equivalence on the first ECO layout,
+       11 registers).
+     - Serious
+     - The plan keeps a register's hold on the old net and follows a cell
+       that serves both through buffers and inverters to the readers behind
+       it.
+     - make METAL=1 equiv and sign-off equiv (both seen failing on that
+       layout)
+
+Lesser points of the release 2.1 review went into the plan and the documents: 0x008
+already tells releases 1.0 and 1.1 from 1.2 on, and the interface document gives
+both reads; bits 15:8 are the same on every 2.x layout, so only one-bits get logic; a
+spare flop may hang on a gated leaf, so the plan traces its clock driver to the core
+root mux; rerouting a tapped net whole would move its upper wires, so tapped nets keep
+their wiring and gain a branch; the kit's flops have only QN, so a tapped register
+output is a scan hop whose shift hold at FF was checked again (``make METAL=1
+revision-slack``).

@@ -8,11 +8,12 @@ chip needs to place, connect, clock, reset and test it. The function and the
 port behaviour are in the Grayling-MCRS specification and the Grayling-MCRS
 interface document.
 
-These notes describe release 2.0, the release 1.2 function laid out anew for a
-core clock of 1562.5 MHz (640 ps): RTL frozen at commit 577f504, and the closure
-layout of commit 19787a9, routed, filled and judged by the whole sign-off run of a
-clean-clone ``make signoff`` (the README gives its verdict and commit). Pins, their
-order and the register map are those of release 1.2. Each figure names the layout and
+These notes describe release 2.0 and its metal change, release 2.1 (section Release
+2.1). Release 2.0 is the release 1.2 function laid out anew for a core clock of
+1562.5 MHz (640 ps): RTL frozen at commit 577f504, and the closure layout of commit
+19787a9, routed, filled and judged by the whole sign-off run of a clean-clone ``make
+signoff`` (the README gives its verdict and commit). Pins and their order are those
+of release 1.2, and so is the register map but for REVISION, which release 2.1 adds. Each figure names the layout and
 the run that gave it, and the figures of releases 1.1 and 1.2 stay in those releases'
 commits.
 
@@ -24,6 +25,24 @@ hold lasts longer than the deskew buffers allow: at 711.1 ps its 978 cycles are
 buffer, which overflows, drops both channels and poisons the frames in progress. At
 a faster clock the hold falls below the 600 ns of skew and a lagging channel never
 joins. The release 1.2 layout (commit 4c464f2) remains the block for 1406.25 MHz.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a read-only REVISION register at 0x00E, made in
+metal on the release 2.0 layout with its spare cells. It reads 0x00000201: base-layer
+revision 2 in bits 15:8 and metal revision 1 in bits 7:0 (Grayling-MCRS interface,
+section Registers, which also gives software its two reads to tell the releases
+apart). A write to it is answered ok and changes nothing.
+
+For the chip nothing changes at the block's edge: the same 393 signal pins in the
+same places, the same LEF (``make METAL=1 views`` compares it with release 2.0's,
+byte for byte), the same outline, clock trees, power grid, cells, fill and taps. Only
+the wiring of M1 to M4 and the vias V1 to V3 change, and at two places one VIA45
+and a short M5 piece (Grayling-MCRS specification, section Metal changes), so the
+masks of release 2.1 are release 2.0's but for M1 to M5 and V1 to V4. The timing
+views and SPEF of release 2.1 replace release 2.0's; the figures of this release
+are in the README and the run record Release 2.1 metal ECO.
 
 Release 2.0 against release 1.2
 -------------------------------
