@@ -38,9 +38,10 @@ apart). A write to it is answered ok and changes nothing.
 For the chip nothing changes at the block's edge: the same 393 signal pins in the
 same places, the same LEF (``make METAL=1 views`` compares it with release 2.0's,
 byte for byte), the same outline, clock trees, power grid, cells, fill and taps. Only
-the wiring of M1 to M4 and the vias V1 to V3 change, and at two places one VIA45
-and a short M5 piece (Grayling-MCRS specification, section Metal changes), so the
-masks of release 2.1 are release 2.0's but for M1 to M5 and V1 to V4. The timing
+the wiring of M1 to M4 and the vias V1 to V3 change, and M5 and V4 at two places
+(one VIA45 added, and a 0.67 um M5 jog with its two VIA45s removed; Grayling-MCRS
+specification, section Metal changes), so the masks of release 2.1 are release 2.0's
+but for M1 to M5 and V1 to V4. The timing
 views and SPEF of release 2.1 replace release 2.0's; the figures of this release
 are in the README and the run record Release 2.1 metal ECO.
 

@@ -157,3 +157,151 @@ at 8 threads.
 Timing on the router's extraction: setup +35.9 ps at SS and hold +15.8 ps at FF (the
 base's worst hold, on a scan hop of the input registers). The worst ECO path runs
 from the spare flop through the found flag into counter_q[5][24].
+
+Connection points after the change
+----------------------------------
+
+``make METAL=1 revision-slack`` repeats the trial's measurement on the ECO layout
+(OpenROAD's ``sta`` on the stage's netlist and SPEF, one corner a session). Worst
+figures of each group, in ps, with the trial's in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection point
+     - Setup, func SS
+     - Hold, func FF and shift FF
+   * - request_address_q outputs (now also the decode's inputs)
+     - +53.5 (+68.7)
+     - +18.3 (+15.9), each a scan hop
+   * - lookup_found_q output
+     - +67.3, through the spare gates (+128.1)
+     - +17.4 (+18.6), its scan hop
+   * - lookup_basic_q[9:0] outputs
+     - +247.9 (+328.9)
+     - +29.7 (+24.8)
+   * - out_data_q[25:24] D (status)
+     - +181.0 (+181.3)
+     - +39.5 (+39.3)
+   * - response_data_q[9:0] D (read data)
+     - +98.2 (+98.3)
+     - +48.4 (+48.4)
+
+A tapped output is also the next flop's scan input. Every such hop still meets hold
+in shift at FF: the found flag's lost 1.2 ps because its net now carries less load,
+and the address hops gained. The design's worst hold in shift at FF stays the
+channel input rx0_data[1] (sign-off below).
+
+Hand-off views
+--------------
+
+Built by ``make METAL=1 views`` into ``build/metal/views`` in the clean clone of
+commit 3e8f1ff; the working build wrote the same files, the GDS but for its date
+records. The LEF is release 2.0's byte for byte, which the target checks.
+
+========================================  =============  ====================
+View                                      Bytes          SHA-256, first 16
+========================================  =============  ====================
+final.gds                                 129,505,318    84c258be51ca4243
+grayling_mcrs.lef (equal to release 2.0)  76,648         d2fe63e1b5c028d1
+grayling_mcrs_slow.lib                    986,843        09eee24a2fb038a8
+grayling_mcrs_fast.lib                    987,312        4ee7633c37adb3d3
+final.v                                   11,542,721     8d1214270837eadb
+final.spef                                118,840,630    f1544760154cbf8e
+grayling_mcrs_func_slow.sdc               11,381         982bd7005039d50d
+grayling_mcrs_func_fast.sdc               11,376         abe1bfd67aadc602
+grayling_mcrs_shift_slow.sdc              4,478          111915abec74e0c1
+grayling_mcrs_shift_fast.sdc              4,478          9a42778782751fb8
+========================================  =============  ====================
+
+Sign-off
+--------
+
+``make signoff`` ran as one piece in a clean clone of commit 3e8f1ff (170 minutes,
+7 of them with the run held before its first whole sign-off run while another whole
+run finished on the machine). It rebuilt release 2.0 from an empty build (final DEF
+98414d58...44a2f2, the recorded SHA-256), passed every own check on it and gave
+SIGNOFF PASS, 29 passed, as before::
+
+    PASS  electrical   13 of 13 items passed, 646 s
+    PASS  slack        39 of 39 items passed, 681 s
+    PASS  gatesim      24 of 24 items passed, 2887 s
+    PASS  faults       11 of 11 items passed, 238 s
+    SIGNOFF PASS grayling_mcrs_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+It then applied the patch set, built the ECO on
+that database (final DEF 313f7165...fb5093, the same as the working build's), passed
+every own check on release 2.1 (check-floorplan, check-flow, equiv, scan-shift,
+reset-x, the physical checks, check-views with the chip-level trial, hold-buffers,
+port-timing, metal-report and revision-slack), and ran the whole sign-off of
+release 2.1::
+
+    PASS  frozen       17 of 17 items passed, 522 s
+            note: layer/M5: frozen.except allows 2 changes
+            note: layer/V4: frozen.except allows 2 changes
+    PASS  slack        39 of 39 items passed, 494 s
+    PASS  gatesim      24 of 24 items passed, 1887 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 127 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS grayling_mcrs_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``signoff run signoff/grayling_mcrs_metal.toml --release`` on the same build then
+gave SIGNOFF PASS, 31 passed, in 32 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS grayling_mcrs_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+The first whole run of release 2.1, in the working build while the clean clone built
+its layout beside it, failed one check: the gate-level ppm_skew run with seed 3 gave
+no verdict within its 20 minutes (seed 1 had taken 18 of them), and the runs after it
+were not started. Alone on the machine, the clean clone's gatesim took 31 minutes for
+all 24 items. Every other check of that run passed with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Cells placed (logic, spares, taps, fill)
+     - 77,087 placed, 76,339 logic cells, 748 spares
+     - the same cells in the same places; 40 spares in use
+   * - Cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0
+   * - Nets redrawn
+     - -
+     - 88 (40 new, 48 changed)
+   * - Registers (synthesized netlist)
+     - 21,985
+     - 21,986 (the hit flop)
+   * - Setup, func at SS / TT / FF
+     - +50.1 / +114.2 / +145.3 ps
+     - +45.0 / +115.7 / +144.8 ps
+   * - Hold, func at SS / TT / FF
+     - +32.6 / +21.5 / +15.3 ps
+     - +32.6 / +21.5 / +15.3 ps
+   * - Hold, shift at SS / TT / FF
+     - +32.6 / +18.5 / +15.1 ps
+     - +32.6 / +17.3 / +14.9 ps
+   * - Worst slew, capacitance
+     - 217.4 ps, 11.97 fF
+     - 217.4 ps, 11.97 fF
+   * - Power (estimate), IR drop VDD / VSS (estimate)
+     - 126.19 mW, 2.24% / 1.62%
+     - 126.19 mW, 2.24% / 1.62%
+   * - Wire, vias
+     - 764,502 um, 929,610
+     - 765,451 um, 930,135
+   * - Coverage, mutants
+     - 99.42% / 99.03%, 28 of 30 / 19 of 20
+     - 99.43% / 99.03%, 28 of 30 / 19 of 20
+   * - Masks changed
+     - -
+     - M1 to M4, V1 to V3; M5 and V4 at two nets
+
+The release 2.1 figures of the table come from the whole run in the working build,
+whose layout and recorded figures equal the clean clone's (the release run empties
+the whole run's folder, and ``runs/signoff.csv`` holds the clean clone's figures); the
+release 2.0 figures come from the clean clone's run.

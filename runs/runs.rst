@@ -243,3 +243,21 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 13,867 routed; 76,339 logic cells and 748 spares
      - ``release_2_0_closure.rst``
+   * - Release 2.1 metal ECO, first plan (spare flop driving eleven gates)
+     - ECO stage (detailed route of the changed nets)
+     - -199.2
+     - -70,599
+     - +15.7
+     - not read
+     - 0
+     - 13,867, no cell added
+     - ``release_2_1_metal.rst``
+   * - Release 2.1 metal ECO, own hold kept on the old net (commit d5990d6 and later)
+     - ECO stage and whole sign-off run
+     - +35.9 (sign-off +45.0)
+     - 0
+     - +15.8 (sign-off +14.9)
+     - not read
+     - 0
+     - 13,867, no cell added; 40 spares in use
+     - ``release_2_1_metal.rst``

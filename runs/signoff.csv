@@ -47,3 +47,19 @@ grayling_mcrs_fast,setup_slack_ns,0.05008
 grayling_mcrs_fast,synth_cells,66624
 grayling_mcrs_fast,timed_endpoints,91102
 grayling_mcrs_fast,wire_length_um,764502
+grayling_mcrs_metal,bench_cycles,16006
+grayling_mcrs_metal,bench_goodput_pct,100
+grayling_mcrs_metal,bench_latency_ns,15.784
+grayling_mcrs_metal,cell_area_um2,13942.9
+grayling_mcrs_metal,core_area_um2,45072
+grayling_mcrs_metal,die_area_um2,47036.2
+grayling_mcrs_metal,excepted_endpoints,360
+grayling_mcrs_metal,exceptions,41
+grayling_mcrs_metal,hold_slack_ns,0.01494
+grayling_mcrs_metal,max_delays_ns,0.5
+grayling_mcrs_metal,period_ns,0.64
+grayling_mcrs_metal,power_mw,126.192
+grayling_mcrs_metal,setup_slack_ns,0.044961
+grayling_mcrs_metal,synth_cells,66653
+grayling_mcrs_metal,timed_endpoints,91104
+grayling_mcrs_metal,wire_length_um,765451

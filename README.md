@@ -4,14 +4,65 @@ Grayling-MCRS is the downstream multi-channel reconciliation block of a 50G-EPON
 It takes the envelope quanta of two PCS channels, each on its own recovered clock,
 checks every envelope header, aligns the channels on their EPAMs and rebuilds the
 frames of each LLID in order, out on a 128-bit valid/ready stream. It is one flat
-level, `grayling_mcrs`, in ASAP7 with 14 SRAM macros. Head is release 2.0, a speed
-grade at a core clock of 1562.5 MHz (640 ps). Releases 1.0 to 1.2 run at 1406.25 MHz
-and are rebuilt from their own commits. The specification, interface, review table
-and integration notes are in `doc/`.
+level, `grayling_mcrs`, in ASAP7 with 14 SRAM macros. The tree is release 2.0, a
+speed grade at a core clock of 1562.5 MHz (640 ps). Release 2.1 adds a read-only
+REVISION register to it in metal only, as a scripted ECO on the release 2.0 layout
+built from the patches in `eco/`. Releases 1.0 to 1.2 run at 1406.25 MHz and are
+rebuilt from their own commits. The specification, interface, review table and
+integration notes are in `doc/`; the tool notes are in `tools/`.
 
-![Release 2.0 closure layout, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, signal pins in red on the south edge](doc/layout.png)
+![Release 2.1 layout, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, the 40 spare cells that release 2.1 uses in magenta, signal pins in red on the south edge](doc/layout_release_2_1.png)
 
 ## Status
+
+**Release 2.1 is signed off at commit `3e8f1ff` and released (`signoff run signoff/grayling_mcrs_metal.toml --release`: SIGNOFF PASS, 31 passed).** It is release 2.0 with a read-only REVISION
+register at 0x00E that reads 0x00000201 (base-layer revision 2, metal revision 1;
+interface document, section Registers), made in metal only on the release 2.0
+layout: 40 spare cells in 10 groups rewired, no cell added, removed, moved or resized,
+fill and taps included, the LEF byte for byte release 2.0's. The masks that change
+are M1 to M4 and V1 to V3, and M5 and V4 at two places: one VIA45 added where a
+branch lands on an M5 wire, and a 0.67 um M5 jog with its two VIA45s gone with a
+reader that REVISION's value takes over (specification, section Metal changes). It is judged by
+`signoff/grayling_mcrs_metal.toml`, which includes the same locked limits, takes the
+patched copy's RTL, bench and netlist, and holds ports, pins, pin order, outline,
+base layers, clock tree and M5 to M9 with V4 to V8 to the release 2.0 layout, with the
+two nets named.
+
+`make signoff` in a clean clone of commit `3e8f1ff` (170 minutes, 7 of them held
+while another whole run finished on the machine) rebuilt release 2.0 from an empty
+build (final DEF `98414d58...`, the recorded SHA-256), passed every own check on it
+and gave SIGNOFF PASS, 29 passed, as before. It then built the metal ECO on that
+database (final DEF `313f7165...`, the same as the working build's), passed every own
+check on release 2.1 (the release 2.0 list with metal-report and revision-slack) and
+ran one whole `signoff run signoff/grayling_mcrs_metal.toml --record`, in func and
+shift at SS, TT and FF: **SIGNOFF PASS, 30 passed** (not applicable: antenna, rebuilt,
+levels, record), with frozen 17 of 17 (the two named nets excepted on M5 and V4),
+goals 5 of 5 (no cell added, removed or moved), faults 4 of 4 and gate-level 24 of 24.
+`signoff run signoff/grayling_mcrs_metal.toml --release` on the same build then gave
+**SIGNOFF PASS: 31 passed** (the record check 18 of 18 against `runs/signoff.csv`;
+32 minutes). Run record Release 2.1 metal ECO; figures in `runs/signoff.csv`.
+
+Release 2.1 figures beside release 2.0's are in the targets table below. Setup
++45.0 ps (func SS, from the REVISION hit flop through the found flag into a counter;
+release 2.0 +50.1 ps), hold +14.9 ps (shift FF, rx0_data[1] into its input register,
+as in release 2.0, which had +15.1 ps); electrical 13 of 13, equivalence with the
+patched RTL proved (1,991 points), planted faults in the new logic 4 of 4, power
+126.2 mW and IR drop 2.24% (estimates, as for release 2.0). Run record Release 2.1
+metal ECO; the trial that placed the hit is in run record Release 2.1 trial on the
+release 2.0 layout.
+
+CI (`make ci`, run by `.ci/run`) now also applies the patch set, runs the patched
+copy's lock, design and bench checks, builds the metal ECO on the routed release 2.0
+database, proves it equal to the patched RTL with the project's equivalence job and
+runs the flow check and the metal report. Timed one by one in the working build,
+those steps add about 11 minutes to the 18 to 27 minutes of the release 2.0 part, so the whole
+may come close to its 30-minute aim; `.ci/run` was not run on this commit before it
+landed, and nothing of CI has been moved to `make signoff`.
+
+Hand-off views of release 2.1 from the ECO layout: GDS, LEF, Liberty for SS and for
+FF, the routed netlist, SPEF and the hand-off SDC for func and shift at SS and FF,
+built by `make METAL=1 views` into `build/metal/views`, which fails unless the LEF
+equals release 2.0's. The run record lists their sizes and SHA-256.
 
 **Release 2.0 is signed off at commit `8a507b2` and released (`signoff run --release`: SIGNOFF PASS, 30 passed).** It is the release 1.2 function, with its 63 contexts and register
 map, laid out anew for core_clk at 640 ps and judged by
@@ -19,7 +70,9 @@ map, laid out anew for core_clk at 640 ps and judged by
 which now hold the die goal of 47,100 um2. **RTL freeze: commit `577f504`**, which
 closure kept: both misses of the first pass were physical. The layout is that of
 commit `19787a9` (556 rows, routed, filled, GDS and hand-off views); the commits
-after it change documents and records only, and the figures below come from that
+after it change documents and records, or add release 2.1's patch set and ECO stage,
+which leave release 2.0's build as it was (the clean clone of `3e8f1ff` rebuilt it bit
+for bit), and the figures below come from that
 layout and the runs named, unless a row says otherwise. Figures that rest on the
 SRAMs' typical-only views (timing through them, power and IR drop) are estimates.
 
@@ -81,11 +134,14 @@ records are in `runs/` (Release 1.2 ECO, Release 1.1 sign-off, Release sign-off)
 
 The release 1.2 patch set is folded into the tree (commit `7d43a25`, which equals,
 file for file, the copy that `make eco-source` builds at `4c464f2`), so head no longer
-builds the ECO, and the 1406.25 MHz configuration left head with it. Each earlier
+builds release 1.2's ECO, and the 1406.25 MHz configuration left head with it. Each earlier
 release is rebuilt in a clean clone of its own commit and judged there against the
 1406.25 MHz limits of that commit (`signoff/grayling_mcrs.limits.toml`, still copied
 in from the lock but used by no configuration at head). Release 2.0 is judged against
-`signoff/grayling_mcrs_fast.limits.toml`.
+`signoff/grayling_mcrs_fast.limits.toml`, and so is release 2.1, whose RTL, bench,
+model and cases are the tree's with `eco/series` applied to a copy under
+`build/metal/src` (`make metal-source`); `make METAL=1 TARGET` runs any target of the
+Makefile on release 2.1.
 
 | Release | Commit | Core clock | Rebuild in a clean clone of that commit | Judged against |
 |---|---|---|---|---|
@@ -93,6 +149,7 @@ in from the lock but used by no configuration at head). Release 2.0 is judged ag
 | 1.1 | `54d45e7` | 1406.25 MHz | `make signoff` | 1406.25 MHz limits |
 | 1.2 | `4c464f2` | 1406.25 MHz | `make signoff`, which first rebuilds release 1.1 from the unchanged tree and checks its DEF's checksum, then builds the ECO on it (`make functional-eco`) | 1406.25 MHz limits |
 | 2.0 | `8a507b2` (layout of `19787a9`; RTL frozen at `577f504`) | 1562.5 MHz | `make signoff`, then `signoff run signoff/grayling_mcrs_fast.toml --release` | 1562.5 MHz limits (`signoff/grayling_mcrs_fast.toml`) |
+| 2.1 | `3e8f1ff` (release 2.0's tree and layout with the patches in `eco/`) | 1562.5 MHz | `make signoff`, which rebuilds release 2.0 from the tree, judges it, checks its DEF's checksum and builds the metal ECO on it (`make metal-eco` alone), then judges release 2.1; then `signoff run signoff/grayling_mcrs_metal.toml --release` | 1562.5 MHz limits (`signoff/grayling_mcrs_metal.toml`, with its frozen table and own goals) |
 
 ### What changed from release 1.2, and why
 
@@ -139,41 +196,44 @@ the regenerated cases and the reading around them two more (rows 42 and 43).
 
 ### Targets
 
-Release 2.0 figures come from the closure layout of commit `19787a9`, the whole
-sign-off run of the clean-clone `make signoff` of commit `8a507b2` and
-its own checks, unless a row names another run. Release 1.2 figures (at 1406.25 MHz,
+Release 2.1 figures come from the ECO layout, the whole sign-off run of release 2.1
+in the clean-clone `make signoff` of commit `3e8f1ff` and its own checks. Release 2.0 figures come from the closure layout of
+commit `19787a9`, the whole sign-off run of the clean-clone `make signoff` of commit
+`8a507b2` and its own checks, unless a row names another run. Release 1.2 figures (at 1406.25 MHz,
 against its own limits) come from the clean-clone `make signoff` of commit `4c464f2`
 and are given for comparison.
 
-| Target | Limit (1562.5 MHz grade) | Release 2.0 (layout `19787a9`) | Release 1.2 (`4c464f2`) | Run |
-|---|---|---|---|---|
-| Testbench runs, RTL and netlists | all pass | 12 of 12 at 640 ps, gate-level 24 of 24 items | 12 of 12 at 711.1 ps, 24 of 24 | whole sign-off run (bench, gatesim) |
-| Coverage, lines and branches | 90% | 99.42%, 99.03% | 99.6%, 99.2% | whole sign-off run |
-| Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off run |
-| Planted faults | all caught | 11 of 11 (duplicate LLIDs 6, cycle counts 4, decoding 1) | 6 of 6 | whole sign-off run (faults) |
-| Goodput of the sustained workload | 100% | 100% | 100% | bench run `workload` |
-| Frame latency, pins to first word | 3 rx + 24 core cycles (23.1 ns at 640 ps) | 15.8 ns | 17.5 ns (limit 24.8 ns) | bench run `workload` |
-| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 76,339 routed logic cells and 748 spares, 66,624 synthesized | 75,888 and 748, 65,579 | `make check-outline`, whole sign-off run |
-| Setup slack, all modes and corners | 0 ps | +50.1 ps (func, SS) | +37.3 ps | whole sign-off run |
-| Hold slack, all modes and corners | 0 ps | +15.1 ps (shift, FF) | +12.3 ps | whole sign-off run |
-| Electrical (slew, capacitance, fanout) | within limits | pass; worst slew 217.4 ps, capacitance 11.97 fF of 23.04 (no fanout limit is set) | pass | whole sign-off run |
-| Port timing, setup SS / hold FF | 0 ps | out_ready +55.5 / +30.7, stream outputs +98.9 / +57.1, configuration inputs +50.8 / +19.7 ps | +45.6 / +28.7, +80.1 / +74.7, +67.4 / +19.8 | `make port-timing` |
-| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 157.7 ps, 28.3 ps | 162.3 ps, 27.2 ps | `make check-gray` |
-| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 28.4, 3.5, 3.2 ps | 26.7, 2.4, 2.7 ps | `make check-clocks` |
-| Insertion delay, core_clk, rx0_clk, rx1_clk (aim 360 ps) | 380 ps | 301.1, 141.3, 127.0 ps (SS) | 358.7, 183.0, 162.8 ps | `make check-clocks` |
-| scan_clk in shift, insertion and skew (aim 360 ps) | 380 ps, 60 ps | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 368.8, 35.8 ps (SS) | `make check-clocks` |
-| SLVT share of logic cells | 28% | 11.87% | 6.03% | `make check-slvt` |
-| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal 47,100 um2 | 61.42%, 2.0000, 47,036 um2 | 61.81%, 46,541 um2 (goal 47,200) | `make check-outline` |
-| Spare groups' reach, logic cells within 20 um | at least 500 each | 2,174 to 5,687 | 0 to 5,723 (grid, release 1.1 placement) | `make spare-reach` |
-| Static IR drop per rail | 3% | 2.24% VDD, 1.62% VSS (estimate) | 1.96%, 1.52% | whole sign-off run |
-| Power | none | 126.2 mW (estimate) | 116.8 mW | whole sign-off run |
-| DRC | 0 | 0 router markers, 0 sign-off violations | 0, 0 | flow, whole sign-off run |
-| Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points | proved, 1,991 | `make equiv` |
-| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass; six core chains of 3,430 or 3,431 flops, two of 671 | 8 pass | `make scan-shift` |
-| Control outputs after reset | never unknown | pass | pass | `make reset-x` |
-| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 76 and 108 unconstrained, all named, blocked or unloaded; FF view at most 0.720 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 112; 0.668; 393 of 393 | `make check-views` |
-| Hold buffers | none | 2,268, of which 1,108 on scan hops | 2,183, 899 | `make hold-buffers` |
-| Foreign cells on the designed test-control and clock trees | none | 0 (1,138 and 1,372 designed buffers) | not checked | `make check-flow` |
+| Target | Limit (1562.5 MHz grade) | Release 2.1 (`3e8f1ff`) | Release 2.0 (layout `19787a9`) | Release 1.2 (`4c464f2`) | Run |
+|---|---|---|---|---|---|
+| Testbench runs, RTL and netlists | all pass | 12 of 12, the config run with the REVISION checks; gate-level 24 of 24 items | 12 of 12 at 640 ps, gate-level 24 of 24 items | 12 of 12 at 711.1 ps, 24 of 24 | whole sign-off run (bench, gatesim) |
+| Coverage, lines and branches | 90% | 99.43%, 99.03% | 99.42%, 99.03% | 99.6%, 99.2% | whole sign-off run |
+| Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off run |
+| Planted faults | all caught | 4 of 4 in the REVISION logic | 11 of 11 (duplicate LLIDs 6, cycle counts 4, decoding 1) | 6 of 6 | whole sign-off run (faults) |
+| Goodput of the sustained workload | 100% | 100% | 100% | 100% | bench run `workload` |
+| Frame latency, pins to first word | 3 rx + 24 core cycles (23.1 ns at 640 ps) | 15.8 ns | 15.8 ns | 17.5 ns (limit 24.8 ns) | bench run `workload` |
+| Cells | about 75,000 placed (plan); synthesis at most 150,000 | the same 76,339 and 748 spares, 40 of these in use; 66,653 synthesized from the patched copy | 76,339 routed logic cells and 748 spares, 66,624 synthesized | 75,888 and 748, 65,579 | `make check-outline`, whole sign-off run |
+| Setup slack, all modes and corners | 0 ps | +45.0 ps (func, SS) | +50.1 ps (func, SS) | +37.3 ps | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +14.9 ps (shift, FF) | +15.1 ps (shift, FF) | +12.3 ps | whole sign-off run |
+| Electrical (slew, capacitance, fanout) | within limits | pass; worst slew 217.4 ps, capacitance 11.97 fF | pass; worst slew 217.4 ps, capacitance 11.97 fF of 23.04 (no fanout limit is set) | pass | whole sign-off run |
+| Port timing, setup SS / hold FF | 0 ps | out_ready +54.9 / +30.0, stream outputs +99.6 / +57.8, configuration inputs +50.2 / +18.9 ps | out_ready +55.5 / +30.7, stream outputs +98.9 / +57.1, configuration inputs +50.8 / +19.7 ps | +45.6 / +28.7, +80.1 / +74.7, +67.4 / +19.8 | `make port-timing` |
+| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 157.7 ps, 28.3 ps | 157.7 ps, 28.3 ps | 162.3 ps, 27.2 ps | `make check-gray` |
+| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 28.4, 3.5, 3.2 ps | 28.4, 3.5, 3.2 ps | 26.7, 2.4, 2.7 ps | `make check-clocks` |
+| Insertion delay, core_clk, rx0_clk, rx1_clk (aim 360 ps) | 380 ps | 301.1, 141.3, 127.0 ps (SS) | 301.1, 141.3, 127.0 ps (SS) | 358.7, 183.0, 162.8 ps | `make check-clocks` |
+| scan_clk in shift, insertion and skew (aim 360 ps) | 380 ps, 60 ps | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 368.8, 35.8 ps (SS) | `make check-clocks` |
+| SLVT share of logic cells | 28% | 11.87% | 11.87% | 6.03% | `make check-slvt` |
+| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal 47,100 um2 | 61.42%, 2.0000, 47,036 um2 | 61.42%, 2.0000, 47,036 um2 | 61.81%, 46,541 um2 (goal 47,200) | `make check-outline` |
+| Spare groups' reach, logic cells within 20 um | at least 500 each | 2,174 to 5,687; 40 spares in use in 10 groups | 2,174 to 5,687 | 0 to 5,723 (grid, release 1.1 placement) | `make spare-reach` |
+| Static IR drop per rail | 3% | 2.24% VDD, 1.62% VSS (estimate) | 2.24% VDD, 1.62% VSS (estimate) | 1.96%, 1.52% | whole sign-off run |
+| Power | none | 126.2 mW (estimate) | 126.2 mW (estimate) | 116.8 mW | whole sign-off run |
+| DRC | 0 | 0 router markers, 0 sign-off violations | 0 router markers, 0 sign-off violations | 0, 0 | flow, whole sign-off run |
+| Equivalence of the routed netlist with the RTL | proved | proved against the patched RTL, 1,991 points | proved, 1,991 points | proved, 1,991 | `make equiv` |
+| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass, the REVISION hit flop off the chains | 8 pass; six core chains of 3,430 or 3,431 flops, two of 671 | 8 pass | `make scan-shift` |
+| Control outputs after reset | never unknown | pass | pass | pass | `make reset-x` |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 75 and 107 unconstrained, all named, blocked or unloaded; 0.701; LEF equal to release 2.0's, 393 of 393 pins routed | 76 and 108 unconstrained, all named, blocked or unloaded; FF view at most 0.720 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 112; 0.668; 393 of 393 | `make check-views` |
+| Hold buffers | none | 2,268, of which 1,108 on scan hops (no cell added) | 2,268, of which 1,108 on scan hops | 2,183, 899 | `make hold-buffers` |
+| Foreign cells on the designed test-control and clock trees | none | 0 | 0 (1,138 and 1,372 designed buffers) | not checked | `make check-flow` |
+| Cells added, removed, moved, resized | 0 (own goals of release 2.1) | 0, 0, 0, 0; 88 nets redrawn | not an ECO | not an ECO | whole sign-off run (frozen, goals), `make METAL=1 metal-report` |
+| Masks changed from release 2.0 | M1 to M4, V1 to V3 (aim) | M1 to M4 and V1 to V3; M5 and V4 at two named nets | - | - | whole sign-off run (frozen), `make METAL=1 metal-report` |
 
 Closed for release 2.0: the fold of release 1.2 and the new configuration, the cycle
 counts derived from one period constant with their derivations, the regenerated cases
@@ -182,6 +242,13 @@ decoding corrections, the layout at the frozen RTL, spare groups by logic densit
 the outline from the locked goal, the scan-enable slew and the clock insertion at
 their causes, review rows 37 to 48 each with its test or run, and the own checks
 listed above. Sign-off: the clean-clone `make signoff` of commit `8a507b2`, SIGNOFF PASS with every own check passing.
+
+Closed for release 2.1: the register and its documents (interface, specification
+with its section Metal changes), the trial of the connection points before the
+script, the patch set and the ECO stage on the checked release 2.0 database, the
+config run's REVISION checks (failing on release 2.0, seen) and four planted faults,
+the own checks that know the spares in use by name, review rows 49 to 52, and
+the clean-clone `make signoff` of commit `3e8f1ff`, SIGNOFF PASS for release 2.0 and release 2.1 with every own check passing.
 
 Open, listed in `signoff/pending` with their figures:
 
@@ -192,6 +259,29 @@ Open, listed in `signoff/pending` with their figures:
   from the RTL, not proved). Best figure 28 of 30, 19 of 20.
 
 Misses and weaknesses, not failures of a check:
+
+- Release 2.1: M5 and V4 change at two places, against the aim of M1 to M4 alone:
+  request_address_q[9]'s branch lands on its M5 wire with one new VIA45, because the
+  only spare group within reach of the net's low wiring lies under that wire, and
+  lookup_basic_q[2] loses a reader whose branch ran through a 0.67 um M5 jog.
+- Release 2.1: the bench of the patched copy is not the locked one. It gains two case
+  lines (a read held through each reset and a request sent before the last response),
+  because the locked bench reads ID during every reset and waits for each response.
+  The sign-off command allows twelve runs, so the REVISION checks close the config run
+  rather than forming a run of their own, and every reset of that run now reads
+  REVISION where the others read ID. In-flight free counts are checked against the
+  model within 4 blocks, not exactly, and no reset arrives in the middle of a request.
+- Release 2.1: the spare assignment is a greedy start with moves and swaps on a wire
+  estimate weighted by hand (the found flag's cone 20, a branch on a net with upper
+  wires 100); it found a placement that meets timing, not the best one, and each
+  change of the plan moved gates between groups.
+- Release 2.1: the gate-level ppm_skew run of the routed netlist takes most of its
+  20 minutes on a loaded machine (seed 1 took 18 in the working build's first whole
+  run, and seed 3 gave no verdict there); alone on the machine all 24 items took 31
+  minutes and passed.
+- Release 2.1: the REVISION logic is RVT x1 spare cells up to 76 um apart. The
+  found flag's path lost 5.1 ps of the design's worst setup slack (+45.0 ps against
+  +50.1 ps), and a later metal change that adds logic on that path has that much less.
 
 - Release 2.0: the mutant draw lands in none of the new logic (the derived counts, the
   lane-0 /S/ rule, the empty-frame count); eleven planted faults stand in for it. The
