@@ -79,6 +79,8 @@ class Case:
         self.placed = {}
         self.after_fill = []
         self.configured = set()
+        self.ahead = False
+        self.reset_read = None
 
     # FRAMES
     def frame(self, llid, length, errors=(), lane=0, terminated=True):
@@ -116,17 +118,31 @@ class Case:
         self.now_ps = time_ps
         self.script.append((time_ps, ("at", time_ps)))
 
+    def request(self, command):
+        if self.ahead:
+            self.ahead = False
+            self.script.append((self.now_ps, ("queue", command)))
+        else:
+            self.script.append((self.now_ps, command))
+            self.now_ps += ACCESS_PS
+
+    def queue(self):
+        """Sends the next request without waiting for its response, so the one after it follows at once."""
+        self.ahead = True
+
     def write(self, address, value, status=None):
         command = ("write", address, value)
-        self.script.append((self.now_ps, command))
         self.checks.append((command, status))
-        self.now_ps += ACCESS_PS
+        self.request(command)
 
     def read(self, address, shift=0, width=32, expect=None, slack=0, note=""):
         command = ("read", address, shift, width, expect, slack, note)
-        self.script.append((self.now_ps, command))
         self.checks.append((command, None))
-        self.now_ps += ACCESS_PS
+        self.request(command)
+
+    def probe(self, address, note=""):
+        """A whole-word read whose expected status, as well as value, comes from the model."""
+        self.request(("probe", address, note))
 
     def reset(self, name, length_ps):
         self.script.append((self.now_ps, ("reset", name, length_ps)))
@@ -155,8 +171,7 @@ class Case:
         self.now_ps += 2 * ACCESS_PS
 
     def status(self, address, status):
-        self.script.append((self.now_ps, ("status", address, status)))
-        self.now_ps += ACCESS_PS
+        self.request(("status", address, status))
 
     def configure(self, llids, control=3, indices=None):
         indices = range(len(llids)) if indices is None else indices
@@ -214,6 +229,10 @@ class Case:
             if time_ps != last_ps:
                 self.lines.append("at %d" % time_ps)
                 last_ps = time_ps
+            queued = op == "queue"
+            if queued:
+                command = command[1]
+                op = command[0]
             if op == "write":
                 _, values = next(status_iter)
                 expected = dict(self.checks).get(command)
@@ -240,6 +259,21 @@ class Case:
                                               [v for v in values]))
                 self.lines.append("read %03x %d %d %d %d %s" % (address, shift, width, low, high,
                                                                note.replace(" ", "_") or "-"))
+            elif op == "probe":
+                _, values = next(read_iter)
+                address, note = command[1:]
+                answers = {v for v in values if v is not None}
+                statuses = {status for status, _ in answers}
+                if len(statuses) != 1:
+                    raise ValueError("%s: probe of %03x at %d ps has statuses %s across variants" %
+                                     (self.name, address, time_ps, statuses))
+                status = statuses.pop()
+                if status == ref.STATUS_OK:
+                    fields = [value for _, value in answers]
+                    self.lines.append("read %03x 0 32 %d %d %s" % (address, min(fields), max(fields),
+                                                                   note.replace(" ", "_") or "-"))
+                else:
+                    self.lines.append("status %03x %d" % (address, status))
             elif op == "reset":
                 self.lines.append("reset %s %d" % (command[1], command[2]))
             elif op == "shift":
@@ -258,6 +292,8 @@ class Case:
                 self.lines.append("status %03x %d" % command[1:])
             elif op == "show":
                 self.lines.append("show %03x %d %d %s" % command[1:])
+            if queued:
+                self.lines[-1] = "queue " + self.lines[-1]
 
 
     def write_files(self):
@@ -305,6 +341,8 @@ class Case:
         if self.latency:
             lines.append("latency_limit %d %d" % LATENCY_LIMIT)
         lines.append("seed %d" % self.seed)
+        if self.reset_read is not None:
+            lines.append("reset_read %03x %08x" % self.reset_read)
         lines.append("end_ps %d" % run.end_ps)
         lines.extend(self.lines)
         lines.append("done")
@@ -327,6 +365,10 @@ def model_command(command):
     """The model has no scan mode, so a shift and the reset after it count as one long reset of every domain."""
     if command[0] == "shift":
         return ("reset", "all", command[1] * SCAN_PERIOD_PS + command[2])
+    if command[0] == "queue":
+        return model_command(command[1])
+    if command[0] == "probe":
+        return ("read", command[1], 0, 32, None, 0, command[2])
     return command
 
 
@@ -971,7 +1013,10 @@ def share_quantum(case, llid, lower, upper):
 
 
 def config():
-    case = Case("config", epochs=20, skew_ps=600_000, lagging=1, first_sequence=0x0A00, seed=71)
+    case = Case("config", epochs=23, skew_ps=600_000, lagging=1, first_sequence=0x0A00, seed=71)
+    # Every reset of this run presents a read of REVISION in place of ID, so REVISION is read in
+    # the first cycle after the power-up, rx0 and core resets.
+    case.reset_read = (ref.REG_REVISION, ref.REVISION_VALUE)
     llids = [llid_of(i) for i in range(8)]
     background = llids[:5]
     x, y, z = llids[5:8]
@@ -1078,9 +1123,139 @@ def config():
     traffic.trim()
     case.at(lead[19] + 200_000)
     case.final_checks()
+
+    # REVISION register
+    frames, free_notes = revision_checks(case, 21)
     case.build(case.now_ps + 200_000)
+    check_revision(case, frames, free_notes)
     return case
 
+
+def revision_checks(case, epoch):
+    """Appends the REVISION checks with their frames in the given epoch. Returns the frames and the
+    notes of the FREE_BLOCKS reads that must see them in flight."""
+    revision_address = ref.REG_REVISION
+    value = (ref.REVISION_VALUE, ref.REVISION_VALUE)
+    a, b = llid_of(0), llid_of(1)
+    names = ("ID", "CONTROL", "MAX_FRAME", "MAX_ENVELOPE", "EPAM_PERIOD", "STATUS", "FREE_BLOCKS",
+             "DESKEW_HIGH_WATER", "DUPLICATE_LLID")
+    tag_neighbour = revision_address ^ 0x100
+    free_notes = []
+
+    def basic_registers(note):
+        for address, name in enumerate(names):
+            if address == ref.REG_HIGH_WATER:
+                case.read(address, 0, 9, slack=4, note="deskew 0 high water " + note)
+                case.read(address, 16, 9, slack=4, note="deskew 1 high water " + note)
+            else:
+                case.read(address, note="%s %s" % (name, note))
+        case.read(revision_address, expect=value, note="REVISION " + note)
+
+    # All ones and then zero, so a write that reached any basic register would show in the reads.
+    def write_revision(note):
+        case.write(revision_address, 0xFFFFFFFF)
+        case.write(revision_address, 0x00000000)
+        basic_registers(note)
+
+    def free_blocks(note):
+        free_notes.append(note)
+        case.read(ref.REG_FREE_BLOCKS, slack=4, note=note)
+
+    # AFTER THE CONFIGURATION CHECKS
+    basic_registers("before REVISION writes")
+    write_revision("after REVISION writes")
+
+    # SINGLE-BIT NEIGHBOURS
+    # Context 14 gets LLID A of context 0, so 0x10E reads a tag that is not zero, and once
+    # context 14 is enabled A's headers on both channels set both DUPLICATE_LLID flags.
+    case.write(ref.REG_CTX_TAG + 14, a)
+    for bit in range(16):
+        case.probe(revision_address ^ 1 << bit, note="neighbour 0x%03x" % (revision_address ^ 1 << bit))
+
+    # BACK TO BACK
+    # Each pair goes out as consecutive requests, so a decode still held from the first request
+    # shows in the answer to the second.
+    case.queue()
+    case.write(ref.REG_FREE_BLOCKS, 0x0000000E)
+    case.read(revision_address, expect=value, note="REVISION after a FREE_BLOCKS write")
+    case.queue()
+    case.read(revision_address, expect=value, note="REVISION ahead of 0x009")
+    case.probe(0x009, note="0x009 after REVISION")
+    case.queue()
+    case.read(revision_address, expect=value, note="REVISION ahead of a write of 0x009")
+    case.write(0x009, 0x0000000E)
+    case.read(ref.REG_CONTROL, note="CONTROL after the write of 0x009")
+    case.queue()
+    case.read(revision_address, expect=value, note="REVISION ahead of FREE_BLOCKS")
+    case.read(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS after REVISION")
+    case.queue()
+    case.read(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS ahead of REVISION")
+    case.read(revision_address, expect=value, note="REVISION after FREE_BLOCKS")
+    case.queue()
+    case.write(revision_address, 0x0000000E)
+    case.read(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS after a REVISION write")
+    case.queue()
+    case.read(tag_neighbour, note="CTX_TAG 14 ahead of REVISION")
+    case.read(revision_address, expect=value, note="REVISION after CTX_TAG 14")
+    case.queue()
+    case.read(revision_address, expect=value, note="REVISION ahead of CTX_TAG 14")
+    case.read(tag_neighbour, note="CTX_TAG 14 after REVISION")
+
+    # A context enable takes effect at the second EPAM after the newer parser's last one, so it
+    # is written before channel 0's EPAM of the epoch ahead of the frames.
+    case.write(ref.REG_CTX_CONTROL + 14, 1)
+    case.configured.add(14)
+    if case.now_ps > case.epam_ps(0, epoch - 1) - 400_000:
+        raise ValueError("config: the REVISION register checks run past the EPAM that stages context 14")
+
+    # FRAMES IN FLIGHT
+    # Channel 1 lags by 600 ns, so channel 0's entries wait in its deskew buffer, and frames of
+    # both channels hold blocks until channel 1 has passed them.
+    frames = send(case, 0, epoch, 10, a, [1518, 1518, 1518])
+    frames += send(case, 1, epoch, 10, b, [1518, 1518, 1518])
+    frames += send(case, 1, epoch, 640, a, [200])
+    frames += send(case, 0, epoch, 640, b, [200])
+    for position in (150, 330):
+        case.at(case.position_ps(1, epoch, position))
+        case.read(revision_address, expect=value, note="REVISION in flight")
+        free_blocks("FREE_BLOCKS in flight")
+        case.queue()
+        case.read(revision_address, expect=value, note="REVISION ahead of FREE_BLOCKS in flight")
+        free_blocks("FREE_BLOCKS after REVISION in flight")
+        case.queue()
+        free_blocks("FREE_BLOCKS ahead of REVISION in flight")
+        case.read(revision_address, expect=value, note="REVISION after FREE_BLOCKS in flight")
+        if case.now_ps > case.position_ps(1, epoch, 580):
+            raise ValueError("config: REVISION reads in flight outlast the frames")
+
+    # AFTER THE FRAMES
+    case.at(case.position_ps(1, epoch, 760))
+    basic_registers("after the frames")
+    write_revision("after REVISION writes with frames done")
+    case.final_checks()
+    case.reset("core", 62_000)
+    case.read(ref.REG_ID, expect=(ref.ID_VALUE, ref.ID_VALUE), note="ID after the core reset")
+    case.probe(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS after the core reset")
+    return frames, free_notes
+
+
+def check_revision(case, frames, free_notes):
+    outcome = {item["frame"].ident: item for item in case.frames}
+    for frame in frames:
+        item = outcome[frame.ident]
+        if item["status"] != "must" or item["data"] != frame.data or item["error"] or item["llid"] != frame.llid:
+            raise ValueError("config: REVISION frame %d of LLID %04x is %s (%s)" % (
+                frame.ident, frame.llid, item["status"], item["reasons"]))
+    for result in case.results:
+        for command, answer in result.reads:
+            if command[6] in free_notes and answer[1] >= ref.BLOCKS:
+                raise ValueError("config: %s reads %d, so no frame is in flight" % (command[6], answer[1]))
+        states = {command[6]: answer for command, answer in result.reads}
+        for note in ("before REVISION writes", "after the frames"):
+            if states["deskew 0 high water " + note][1] & 0x1FF < 32:
+                raise ValueError("config: deskew 0 high water %s too low to show a clear" % note)
+        if states["DUPLICATE_LLID after the frames"][1] != 3:
+            raise ValueError("config: DUPLICATE_LLID is not set on both channels")
 
 def backpressure():
     case = Case("backpressure", epochs=11, skew_ps=300_000, lagging=0, first_sequence=0x3333, seed=83)

@@ -64,6 +64,7 @@ REG_STATUS = 0x005
 REG_FREE_BLOCKS = 0x006
 REG_HIGH_WATER = 0x007
 REG_DUPLICATE = 0x008
+REG_REVISION = 0x00E
 REG_COUNTERS = 0x010
 COUNTER_NAMES = ("header_errors0", "header_errors1", "epam_errors0", "epam_errors1",
                  "uncorrectable0", "uncorrectable1", "delivered_good", "delivered_error",
@@ -73,6 +74,11 @@ REG_CTX_CONTROL = 0x140
 STATUS_OK = 0
 STATUS_BUSY = 1
 STATUS_NO_REGISTER = 2
+
+# REVISION, release 2.1
+BASE_LAYER_REVISION = 2
+METAL_REVISION = 1
+REVISION_VALUE = BASE_LAYER_REVISION << 8 | METAL_REVISION
 
 
 def crc8(values):
@@ -714,7 +720,7 @@ class Block:
         if REG_COUNTERS <= address < REG_COUNTERS + len(COUNTER_NAMES):
             self.counters[address - REG_COUNTERS] = value & 0xFFFFFFFF
             return STATUS_OK
-        if address in (REG_ID, REG_STATUS, REG_FREE_BLOCKS):
+        if address in (REG_ID, REG_STATUS, REG_FREE_BLOCKS, REG_REVISION):
             return STATUS_OK
         return STATUS_NO_REGISTER
 
@@ -763,6 +769,8 @@ class Block:
             return STATUS_OK, self.high_water[0] | self.high_water[1] << 16
         if address == REG_DUPLICATE:
             return STATUS_OK, self.duplicate
+        if address == REG_REVISION:
+            return STATUS_OK, REVISION_VALUE
         if REG_COUNTERS <= address < REG_COUNTERS + len(COUNTER_NAMES):
             return STATUS_OK, self.counters[address - REG_COUNTERS]
         if REG_CTX_TAG <= address < REG_CTX_TAG + self.contexts_count:

@@ -76,6 +76,8 @@ module register_block
   localparam logic [2:0] ADDRESS_FREE       = 3'd6;
   localparam logic [2:0] ADDRESS_HIGH_WATER = 3'd7;
   localparam logic [15:0] ADDRESS_DUPLICATE = 16'h0008;
+  localparam logic [15:0] ADDRESS_REVISION  = 16'h000E;
+  localparam logic [31:0] REVISION_VALUE    = 32'h00000201;
 
   // Response status
   localparam logic [1:0] STATUS_OK      = 2'd0;
@@ -228,6 +230,28 @@ module register_block
     end
   end
 
+  // REVISION
+  // 0x00E shares bits 2:0 with FREE_BLOCKS, so its lookup finds nothing, stays in the
+  // basic group and loads the free count, whose bits 31:9 are zero. The hit, registered
+  // at the end of the lookup stage, marks it found and replaces the low value bits.
+  logic        revision_found;
+  logic [9:0]  revision_basic;
+  logic [31:0] basic_read;
+
+  revision_register #(
+    .ADDRESS(ADDRESS_REVISION),
+    .VALUE  (REVISION_VALUE[9:0])
+  ) u_revision (
+    .clk            (clk),
+    .request_address(request_address_q),
+    .lookup_found   (lookup_found_q),
+    .lookup_basic   (lookup_basic_q[9:0]),
+    .found          (revision_found),
+    .basic          (revision_basic)
+  );
+
+  assign basic_read = {lookup_basic_q[31:10], revision_basic};
+
   // SECOND READ STAGE AND WRITE DECISION
   logic [31:0] read_value;
   logic        config_write;
@@ -239,7 +263,7 @@ module register_block
       GROUP_COUNTER: read_value = lookup_counter_q;
       GROUP_TAG:     read_value = {16'd0, lookup_tag_q};
       GROUP_CONTROL: read_value = {29'd0, lookup_control_q};
-      default:       read_value = lookup_basic_q;
+      default:       read_value = basic_read;
     endcase
   end
 
@@ -247,7 +271,7 @@ module register_block
                         || (lookup_group_q == GROUP_BASIC && request_address_q[2:0] == ADDRESS_CONTROL);
 
   always_comb begin
-    if (!lookup_found_q) begin
+    if (!revision_found) begin
       status = STATUS_MISSING;
     end else if (request_write_q && config_write && pending_q) begin
       status = STATUS_BUSY;
