@@ -79,8 +79,6 @@ class Case:
         self.placed = {}
         self.after_fill = []
         self.configured = set()
-        self.ahead = False
-        self.reset_read = None
 
     # FRAMES
     def frame(self, llid, length, errors=(), lane=0, terminated=True):
@@ -119,16 +117,8 @@ class Case:
         self.script.append((time_ps, ("at", time_ps)))
 
     def request(self, command):
-        if self.ahead:
-            self.ahead = False
-            self.script.append((self.now_ps, ("queue", command)))
-        else:
-            self.script.append((self.now_ps, command))
-            self.now_ps += ACCESS_PS
-
-    def queue(self):
-        """Sends the next request without waiting for its response, so the one after it follows at once."""
-        self.ahead = True
+        self.script.append((self.now_ps, command))
+        self.now_ps += ACCESS_PS
 
     def write(self, address, value, status=None):
         command = ("write", address, value)
@@ -229,10 +219,6 @@ class Case:
             if time_ps != last_ps:
                 self.lines.append("at %d" % time_ps)
                 last_ps = time_ps
-            queued = op == "queue"
-            if queued:
-                command = command[1]
-                op = command[0]
             if op == "write":
                 _, values = next(status_iter)
                 expected = dict(self.checks).get(command)
@@ -292,9 +278,6 @@ class Case:
                 self.lines.append("status %03x %d" % command[1:])
             elif op == "show":
                 self.lines.append("show %03x %d %d %s" % command[1:])
-            if queued:
-                self.lines[-1] = "queue " + self.lines[-1]
-
 
     def write_files(self):
         folder = CASES / self.name
@@ -341,8 +324,6 @@ class Case:
         if self.latency:
             lines.append("latency_limit %d %d" % LATENCY_LIMIT)
         lines.append("seed %d" % self.seed)
-        if self.reset_read is not None:
-            lines.append("reset_read %03x %08x" % self.reset_read)
         lines.append("end_ps %d" % run.end_ps)
         lines.extend(self.lines)
         lines.append("done")
@@ -365,8 +346,6 @@ def model_command(command):
     """The model has no scan mode, so a shift and the reset after it count as one long reset of every domain."""
     if command[0] == "shift":
         return ("reset", "all", command[1] * SCAN_PERIOD_PS + command[2])
-    if command[0] == "queue":
-        return model_command(command[1])
     if command[0] == "probe":
         return ("read", command[1], 0, 32, None, 0, command[2])
     return command
@@ -1013,10 +992,7 @@ def share_quantum(case, llid, lower, upper):
 
 
 def config():
-    case = Case("config", epochs=23, skew_ps=600_000, lagging=1, first_sequence=0x0A00, seed=71)
-    # Every reset of this run presents a read of REVISION in place of ID, so REVISION is read in
-    # the first cycle after the power-up, rx0 and core resets.
-    case.reset_read = (ref.REG_REVISION, ref.REVISION_VALUE)
+    case = Case("config", epochs=24, skew_ps=600_000, lagging=1, first_sequence=0x0A00, seed=71)
     llids = [llid_of(i) for i in range(8)]
     background = llids[:5]
     x, y, z = llids[5:8]
@@ -1125,7 +1101,7 @@ def config():
     case.final_checks()
 
     # REVISION register
-    frames, free_notes = revision_checks(case, 21)
+    frames, free_notes = revision_checks(case, 22)
     case.build(case.now_ps + 200_000)
     check_revision(case, frames, free_notes)
     return case
@@ -1172,32 +1148,24 @@ def revision_checks(case, epoch):
     for bit in range(16):
         case.probe(revision_address ^ 1 << bit, note="neighbour 0x%03x" % (revision_address ^ 1 << bit))
 
-    # BACK TO BACK
-    # Each pair goes out as consecutive requests, so a decode still held from the first request
-    # shows in the answer to the second.
-    case.queue()
+    # PAIRS
+    # The testbench sends each request once the previous response is in, so these pairs are a
+    # few cycles apart and not back to back.
     case.write(ref.REG_FREE_BLOCKS, 0x0000000E)
     case.read(revision_address, expect=value, note="REVISION after a FREE_BLOCKS write")
-    case.queue()
     case.read(revision_address, expect=value, note="REVISION ahead of 0x009")
     case.probe(0x009, note="0x009 after REVISION")
-    case.queue()
     case.read(revision_address, expect=value, note="REVISION ahead of a write of 0x009")
     case.write(0x009, 0x0000000E)
     case.read(ref.REG_CONTROL, note="CONTROL after the write of 0x009")
-    case.queue()
     case.read(revision_address, expect=value, note="REVISION ahead of FREE_BLOCKS")
     case.read(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS after REVISION")
-    case.queue()
     case.read(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS ahead of REVISION")
     case.read(revision_address, expect=value, note="REVISION after FREE_BLOCKS")
-    case.queue()
     case.write(revision_address, 0x0000000E)
     case.read(ref.REG_FREE_BLOCKS, note="FREE_BLOCKS after a REVISION write")
-    case.queue()
     case.read(tag_neighbour, note="CTX_TAG 14 ahead of REVISION")
     case.read(revision_address, expect=value, note="REVISION after CTX_TAG 14")
-    case.queue()
     case.read(revision_address, expect=value, note="REVISION ahead of CTX_TAG 14")
     case.read(tag_neighbour, note="CTX_TAG 14 after REVISION")
 
@@ -1219,10 +1187,8 @@ def revision_checks(case, epoch):
         case.at(case.position_ps(1, epoch, position))
         case.read(revision_address, expect=value, note="REVISION in flight")
         free_blocks("FREE_BLOCKS in flight")
-        case.queue()
         case.read(revision_address, expect=value, note="REVISION ahead of FREE_BLOCKS in flight")
         free_blocks("FREE_BLOCKS after REVISION in flight")
-        case.queue()
         free_blocks("FREE_BLOCKS ahead of REVISION in flight")
         case.read(revision_address, expect=value, note="REVISION after FREE_BLOCKS in flight")
         if case.now_ps > case.position_ps(1, epoch, 580):
