@@ -6,7 +6,7 @@ const
   SEQUENCES: 4;         -- EPAM sequence numbers modulo this
   WIRE_DEPTH: 2;        -- skew of the lagging channel in quanta
   DESKEW_DEPTH: 4;
-  HOLD_LIMIT: 3;        -- stands for 880 core cycles, counted in OLT quanta
+  HOLD_LIMIT: 3;        -- stands for 978 core cycles, counted in OLT quanta
   PIECES: 4;            -- payload quanta per LLID, two frames of two
   FRAMES: 2;
   ENVELOPE_LENGTH: 1;   -- payload quanta per envelope
@@ -165,24 +165,30 @@ begin
   return key(parser[c].sequence % 2, parser[c].position);
 end;
 
--- The hold is timed from the moment the EPAM reaches the head, including any
--- wait for the other channel's progress while both were joined.  Timing it from
--- the other channel's leave lets the skew wait and the hold add up past the
--- deskew depth.
+function holds_epam(c: channel_t; s: sequence_t): boolean;
+begin
+  return exists i: deskew_index_t do
+           i < deskew[c].count & deskew[c].entries[i].kind = EPAM & deskew[c].entries[i].sequence = s
+         endexists;
+end;
+
+-- The hold is timed from the moment EPAM M+1 is written into the deskew
+-- buffer, so the wait for the other channel's progress while both were joined
+-- counts against it.  Timed from the head, that wait and the hold add up past
+-- the deskew depth.
 function hold_active(): boolean;
 var j: channel_t;
+var next: sequence_t;
 begin
   if none_joined() then
     return head_is_epam(0) != head_is_epam(1);
   endif;
+  next := (merger_sequence + 1) % SEQUENCES;
   if joined[0] & joined[1] then
-    return exists c: channel_t do
-             head_is_epam(c) & head_sequence(c) = (merger_sequence + 1) % SEQUENCES
-           endexists;
+    return exists c: channel_t do holds_epam(c, next) endexists;
   endif;
   if joined[0] then j := 0; else j := 1; endif;
-  return head_is_epam(j) & head_sequence(j) = (merger_sequence + 1) % SEQUENCES
-       & !(head_is_epam(other(j)) & head_sequence(other(j)) = head_sequence(j));
+  return holds_epam(j, next) & !(head_is_epam(other(j)) & head_sequence(other(j)) = next);
 end;
 
 -- CANONICAL FORM

@@ -403,7 +403,7 @@ def cycle_of(time_fs):
 # BLOCK MODEL
 class Entry:
     __slots__ = ("kind", "context", "sequence", "position", "data", "ctrl", "uncorr", "channel", "index", "ready",
-                 "head_cycle")
+                 "written")
 
     def __init__(self, kind, context, sequence, position, data, ctrl, uncorr, channel, index, ready):
         self.kind = kind
@@ -416,7 +416,7 @@ class Entry:
         self.channel = channel
         self.index = index
         self.ready = ready
-        self.head_cycle = None    # first cycle at the head
+        self.written = ready - 1    # cycle of the write into the deskew buffer
 
 
 class Context:
@@ -501,9 +501,11 @@ class Parser:
                 self.sequence = sequence
                 self.position = 0
                 self.loss = False
+                # EPAM A itself is written under the old view, so that a change which disables a
+                # joined channel still reaches the merger on that channel.
+                self.write(EPAM_ENTRY, None, data, ctrl, uncorr, index, cycle)
                 if not self.applied and self.activation == sequence:
                     self.apply_config()
-                self.write(EPAM_ENTRY, None, data, ctrl, uncorr, index, cycle)
                 block.progress_update(self.channel, self.sequence, 0, cycle)
             else:
                 self.unlock(cycle)
@@ -578,7 +580,6 @@ class Block:
         self.merger_sequence = None
         self.loss_flags = [False, False]
         self.loss_was = False
-        self.wait_timer = 0
         self.free = BLOCKS
         self.reclaim = 0
         self.reclaim_queue = deque()
@@ -624,8 +625,6 @@ class Block:
     def head(self, channel):
         queue = self.deskew[channel]
         if queue and queue[0].ready <= self.cycle:
-            if queue[0].head_cycle is None:
-                queue[0].head_cycle = self.cycle
             return queue[0]
         return None
 
@@ -643,7 +642,6 @@ class Block:
             self.joined[channel] = False
             self.log.append((self.cycle, "leave", channel, reason))
             if not any(self.joined):
-                self.wait_timer = 0
                 self.apply_merger_config()
         self.loss_flags[channel] = False
         self.update_loss()
@@ -674,9 +672,14 @@ class Block:
             if self.pending():
                 return STATUS_BUSY
             if address == REG_CONTROL:
+                if value & 3 == self.control_requested:
+                    return STATUS_OK
                 self.control_requested = value & 3
             else:
-                self.contexts[address - REG_CTX_CONTROL].requested = bool(value & 1)
+                context = self.contexts[address - REG_CTX_CONTROL]
+                if bool(value & 1) == context.requested:
+                    return STATUS_OK
+                context.requested = bool(value & 1)
             locked = [p.sequence for p in self.parsers if p.locked]
             if locked:
                 highest = locked[0]
@@ -785,6 +788,7 @@ class Block:
         return not self.in_reset and not self.rx_in_reset[channel]
 
     # FRAMES
+    # A frame counts once, under the cause that poisoned it first, even if a disable drops it later.
     def poison(self, context, counter):
         if context.poisoned:
             return
@@ -910,12 +914,10 @@ class Block:
 
         if not any(self.joined):
             if self.pending():
-                self.wait_timer = 0
                 return
             heads = [self.head(c) if enabled[c] else None for c in (0, 1)]
             if enabled[0] and enabled[1]:
                 if heads[0] is not None and heads[1] is not None:
-                    self.wait_timer = 0
                     if heads[0].sequence == heads[1].sequence:
                         self.join(0, heads[0].sequence)
                         self.join(1, heads[1].sequence)
@@ -927,17 +929,12 @@ class Block:
                         self.deskew[0].popleft()
                     return
                 if heads[0] is not None or heads[1] is not None:
-                    self.wait_timer += 1
-                    if self.wait_timer >= JOIN_WAIT:
-                        channel = 0 if heads[0] is not None else 1
+                    channel = 0 if heads[0] is not None else 1
+                    if self.cycle - heads[channel].written >= JOIN_WAIT:
                         self.join(channel, heads[channel].sequence)
-                        self.wait_timer = 0
                         self.update_loss()
                         self.pass_entry(channel)
-                    return
-                else:
-                    self.wait_timer = 0
-                    return
+                return
             else:
                 for channel in (0, 1):
                     if enabled[channel] and heads[channel] is not None:
@@ -973,8 +970,9 @@ class Block:
                 first = self.choose([self.head(0), self.head(1)])
                 self.pass_entry(first)
                 return
-            # The hold is timed from the EPAM's arrival at the head, also while both were joined.
-            if entry.sequence == expected and self.cycle - entry.head_cycle + 1 < JOIN_WAIT:
+            # The hold is timed from the EPAM's write into the deskew buffer, so the entries written
+            # behind it while both were joined count against the same budget.
+            if entry.sequence == expected and self.cycle - entry.written < JOIN_WAIT:
                 return
         self.pass_entry(channel)
 
