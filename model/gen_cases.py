@@ -729,11 +729,44 @@ def rejoin_check(case, time_ps):
     case.read(ref.REG_STATUS, 0, 5, expect=(15, 15), note="locked and joined again")
 
 
+def full_load(case, llids, start, stop):
+    """Fills every quantum of both channels from key start to key stop with back-to-back
+    envelopes of the LLIDs in turn, which carry whole frames of 64 to 400 bytes."""
+    timeline = case.timeline
+    generator = random.Random(case.seed * 1000 + start[0])
+    slots = dict.fromkeys(llids, 0)
+    turn = 0
+    for channel in (0, 1):
+        epoch, position = start
+        while (epoch, position) < stop:
+            end = timeline.length(channel, epoch) if epoch < stop[0] else stop[1]
+            if end - position < 2:
+                epoch, position = epoch + 1, 1
+                continue
+            length = min(end - position - 1, generator.randint(30, 90))
+            if end - (position + length + 1) == 1:
+                length += 1
+            llid = llids[turn % len(llids)]
+            turn += 1
+            timeline.envelope(channel, epoch, position, llid, length)
+            slots[llid] += length
+            position += length + 1
+    for llid in llids:
+        stream = timeline.stream(llid)
+        while 8 * (slots[llid] - stream.quantum_count()) - 9 >= 64:
+            most = min(400, 8 * (slots[llid] - stream.quantum_count()) - 9)
+            case.frame(llid, generator.randint(64, most))
+        stream.gap(slots[llid] - stream.quantum_count())
+
+
 def alignment_a():
     case = Case("alignment_a", epochs=21, skew_ps=600_000, lagging=1, first_sequence=0x8000 - 5, seed=41)
     llids = [llid_of(i) for i in range(CONTEXTS)]
     case.configure(llids)
-    traffic = Traffic(case, llids, lengths=(64, 1000), max_envelope=80, density=0.3, split_blocks=80)
+
+    # full load on both channels around EPAM 5, for the hold after channel 1's bad EPAM 5
+    full_load(case, llids[-4:], (4, 800), (5, 520))
+    traffic = Traffic(case, llids[:-4], lengths=(64, 1000), max_envelope=80, density=0.3, split_blocks=80)
     traffic.run((0, 1), (18, 500), split_until=(18, 200))
     traffic.trim()
     lead = [case.epam_ps(0, epoch) for epoch in range(21)]
@@ -742,16 +775,40 @@ def alignment_a():
     epam_fault(case, 0, 2, "crc")
     leave_check(case, lead[2] + 200_000)
     rejoin_check(case, lead[2] + 2 * EPOCH_PS)
+
+    # EPAM hold of the leading channel
+    # Channel 0 must stay joined and be held at EPAM 5 within the deskew budget, and
+    # channel 1 must rejoin at EPAM 6.
     epam_fault(case, 1, 5, "crc")
-    leave_check(case, lag[5] + 200_000)
-    rejoin_check(case, lag[5] + 2 * EPOCH_PS)
+    case.at(lead[5] - 200_000)
+    case.write(ref.REG_HIGH_WATER, 0)
+    for step in range(9):
+        case.at(lag[5] + 120_000 * step)
+        case.read(ref.REG_STATUS, 2, 1, expect=(1, 1), note="channel 0 joined through the hold")
+    case.read(ref.REG_STATUS, 0, 5, note="lock join and loss after the hold")
+    case.read(ref.REG_HIGH_WATER, 0, 9, expect=(200, 248), note="deskew 0 high water through the hold")
+    case.write(ref.REG_HIGH_WATER, 0)
+    rejoin_check(case, lag[6] + 300_000)
+
+    # Each channel relocks at an EPAM that waits for the other channel's EPAM, and a write of the
+    # value already requested comes while it waits. The channel must still join there.
     case.at(lead[8] + 1_000_000)
     case.reset("rx0", 62_000)
     leave_check(case, lead[8] + 1_200_000)
+    case.at(lead[9] + 100_000)
+    case.write(ref.REG_CONTROL, 3)
+    case.read(ref.REG_STATUS, 5, 1, expect=(0, 0), note="no change pending after CONTROL = 3")
+    case.at(lag[9] + 200_000)
+    case.read(ref.REG_STATUS, expect=(0x0CF, 0x0CF), note="channel 0 joined at EPAM 9")
     rejoin_check(case, lead[8] + 1_000_000 + 2 * EPOCH_PS)
     case.at(lead[11] + 1_000_000)
     case.reset("rx1", 62_000)
     leave_check(case, lead[11] + 1_200_000)
+    case.at(lead[12] + 300_000)
+    case.write(ref.REG_CTX_CONTROL + 17, 1)
+    case.read(ref.REG_STATUS, 5, 1, expect=(0, 0), note="no change pending after CTX_CONTROL 17 = 1")
+    case.at(lag[12] + 200_000)
+    case.read(ref.REG_STATUS, expect=(0x0CF, 0x0CF), note="channel 1 joined at EPAM 12")
     rejoin_check(case, lead[11] + 1_000_000 + 2 * EPOCH_PS)
     case.run.stops.append((0, edge_of(case, 0, 14, 400), 100))
     leave_check(case, case.position_ps(0, 14, 400) + 100_000)
@@ -874,9 +931,9 @@ def override_stream(case, llid, stream_index, quantum):
 
 
 def cases():
-    case = Case("cases", epochs=5, first_sequence=0x7FFE, phases=(400_000, 900_000), seed=61)
-    llids = [llid_of(i) for i in range(14)]
-    a, b, c, d, e, f, g, h, i, j, k, l, m, n = llids
+    case = Case("cases", epochs=7, first_sequence=0x7FFE, phases=(400_000, 900_000), seed=61)
+    llids = [llid_of(i) for i in range(16)]
+    a, b, c, d, e, f, g, h, i, j, k, l, m, n, x, y = llids
     case.configure(llids)
     timeline = case.timeline
     dropped_other = ref.REG_COUNTERS + 11
@@ -957,10 +1014,34 @@ def cases():
     case.at(case.position_ps(0, 3, 500))
     case.read(dropped_other, expect=(3, 3), note="DROPPED_OTHER after /S/ in lanes 0 and 4")
 
-    case.at(case.epam_ps(0, 4) + 200_000)
+    # a frame poisoned by a loss and then dropped by its context's disable
+    # X's frame holds six data bytes and no block, so nothing touches its context before the
+    # disable. It must count under the loss, which came first.
+    dropped_loss = ref.REG_COUNTERS + 8
+    header_errors1 = ref.REG_COUNTERS + 1
+    x_index = llids.index(x)
+    poisoned = case.frame(x, 6, terminated=False)
+    case.envelope(0, 4, 100, x)
+    timeline.envelope(1, 4, 300, FOREIGN[0], 10)
+    header_fault(case, 1, 4, 300, "crc")
+    send(case, 1, 4, 400, y, [64])
+    case.at(case.position_ps(0, 4, 150))
+    for address in (dropped_loss, dropped_other, header_errors1):
+        case.write(address, 0)
+    case.read(ref.REG_CTX_CONTROL + x_index, 0, 3, expect=(3, 3), note="context %d enabled, in a frame" % x_index)
+    case.at(case.position_ps(1, 4, 600))
+    case.read(header_errors1, expect=(1, 1), note="HEADER_ERRORS1 after the bad header")
+    case.read(ref.REG_STATUS, 4, 1, expect=(0, 0), note="loss closed by the header of Y")
+    case.write(ref.REG_CTX_CONTROL + x_index, 0)
+    case.at(case.epam_ps(1, 6) + 300_000)
+    case.read(ref.REG_CTX_CONTROL + x_index, 0, 3, expect=(4, 4), note="context %d disabled and drained" % x_index)
+    case.read(dropped_loss, expect=(1, 1), note="DROPPED_LOSS after the disable of the poisoned frame")
+    case.read(dropped_other, expect=(0, 0), note="DROPPED_OTHER after the disable of the poisoned frame")
+
     case.final_checks()
     case.build(case.now_ps + 200_000)
     check_dropped(case, [cut_short, shared], "empty")
+    check_dropped(case, [poisoned], "dropped_loss")
     outcome = {item["frame"].ident: item for item in case.frames}
     for frame in after_cut + [upper]:
         item = outcome[frame.ident]
@@ -992,7 +1073,7 @@ def share_quantum(case, llid, lower, upper):
 
 
 def config():
-    case = Case("config", epochs=24, skew_ps=600_000, lagging=1, first_sequence=0x0A00, seed=71)
+    case = Case("config", epochs=27, skew_ps=600_000, lagging=1, first_sequence=0x0A00, seed=71)
     llids = [llid_of(i) for i in range(8)]
     background = llids[:5]
     x, y, z = llids[5:8]
@@ -1026,7 +1107,8 @@ def config():
     case.read(ref.REG_CONTROL, expect=(3, 3), note="CONTROL reserved bits")
     case.write(ref.REG_CTX_TAG + 0, 0x1111, status=ref.STATUS_BUSY)
 
-    lead = [case.epam_ps(0, epoch) for epoch in range(20)]
+    lead = [case.epam_ps(0, epoch) for epoch in range(24)]
+    lag = [case.epam_ps(1, epoch) for epoch in range(24)]
 
     # disable in mid-frame under skew, a tag write while the frame is open, then a new tag
     send(case, 0, 1, 100, x, [200, 150])
@@ -1100,10 +1182,37 @@ def config():
     case.at(lead[19] + 200_000)
     case.final_checks()
 
+    # both channels disabled while joined
+    # The change applies at EPAM A, which each parser still writes under its old view. Frames
+    # before EPAM A leave, and those after it are not written.
+    before = send(case, 0, 20, 300, background[0], [400])
+    before += send(case, 1, 20, 320, background[1], [400])
+    after = send(case, 0, 21, 300, background[0], [200])
+    after += send(case, 1, 21, 320, background[1], [200])
+    case.at(lead[19] + 1_300_000)
+    case.read(ref.REG_STATUS, expect=(0x0CF, 0x0CF), note="both joined before CONTROL = 0")
+    case.write(ref.REG_CONTROL, 0)
+    case.read(ref.REG_STATUS, expect=(0x0EF, 0x0EF), note="CONTROL = 0 pending")
+    case.at(lead[20] + 1_300_000)
+    case.read(ref.REG_STATUS, expect=(0x0EF, 0x0EF), note="CONTROL = 0 pending before EPAM A")
+    case.at(lag[21] + 1_000_000)
+    case.read(ref.REG_STATUS, expect=(0x0C3, 0x0C3), note="CONTROL = 0 applied at EPAM A")
+    case.read(ref.REG_CONTROL, expect=(0, 0), note="CONTROL after the change")
+    case.write(ref.REG_CONTROL, 3)
+    case.read(ref.REG_STATUS, 5, 1, expect=(0, 0), note="CONTROL = 3 applied with no channel joined")
+    case.at(lag[22] + 300_000)
+    case.read(ref.REG_STATUS, expect=(0x0CF, 0x0CF), note="both joined again after CONTROL = 3")
+
     # REVISION register
-    frames, free_notes = revision_checks(case, 22)
+    frames, free_notes = revision_checks(case, 25)
     case.build(case.now_ps + 200_000)
     check_revision(case, frames, free_notes)
+    outcome = {item["frame"].ident: item for item in case.frames}
+    for frame in before + after:
+        item = outcome[frame.ident]
+        if (item["status"] == "must") != (frame in before):
+            raise ValueError("config: frame %d of LLID %04x around EPAM A is %s (%s)" % (
+                frame.ident, frame.llid, item["status"], item["reasons"]))
     return case
 
 
@@ -1269,13 +1378,13 @@ def backpressure():
 
 
 def resets():
-    case = Case("resets", epochs=18, skew_ps=200_000, lagging=1, first_sequence=0xC000, seed=89)
+    case = Case("resets", epochs=24, skew_ps=200_000, lagging=1, first_sequence=0xC000, seed=89)
     llids = [llid_of(i) for i in range(8)]
     case.configure(llids)
     traffic = Traffic(case, llids, lengths=(64, 500), max_envelope=60, density=0.3, split_blocks=30)
     traffic.run((0, 1), (16, 500), split_until=(16, 200))
     traffic.trim()
-    lead = [case.epam_ps(0, epoch) for epoch in range(18)]
+    lead = [case.epam_ps(0, epoch) for epoch in range(24)]
     length = 62_000
 
     # each reset alone in mid-traffic, then all three together
@@ -1313,9 +1422,29 @@ def resets():
         case.configure(llids)
     rejoin_check(case, lead[16] + 200_000)
 
-    case.at(lead[17] + 200_000)
+    # channel 1 disabled while channel 0 is out
+    # Channel 1 still writes EPAM A under its old view, so the merger applies the change there.
+    # Channel 1 then leaves, and channel 0, the only enabled channel, joins alone at its next EPAM.
+    case.at(lead[18] + 500_000)
+    case.write(ref.REG_CONTROL, 1)
+    case.at(lead[18] + 800_000)
+    case.reset("rx0", length)
+    case.at(lead[19] + 1_000_000)
+    case.read(ref.REG_STATUS, 0, 8, note="channel 0 out with CONTROL = 1 pending")
+    alone = send(case, 0, 21, 400, llids[0], [300])
+    alone += send(case, 0, 22, 100, llids[1], [300, 200])
+    disabled = send(case, 1, 21, 400, llids[2], [200])
+    case.at(lead[21] + 300_000)
+    case.read(ref.REG_STATUS, expect=(0x0C7, 0x0C7), note="channel 0 joined alone after CONTROL = 1")
+
+    case.at(lead[23] + 200_000)
     case.final_checks()
     case.build(case.now_ps + 200_000)
+    outcome = {item["frame"].ident: item for item in case.frames}
+    for frame in alone + disabled:
+        if (outcome[frame.ident]["status"] == "must") != (frame in alone):
+            raise ValueError("resets: frame %d of LLID %04x after CONTROL = 1 is %s" % (
+                frame.ident, frame.llid, outcome[frame.ident]["status"]))
     return case
 
 
