@@ -90,35 +90,42 @@ module elastic_buffer
   assign write = write_window & ~full;
   assign wr_ptr_next = wr_ptr_q + 4'd1;
 
+  // The rx reset arrives at any point of the rx period, so only the running flag takes it.
+  // The pointer returns home an edge after the flag has fallen, as in a stop, and the core
+  // side never sees the pointer move before the stop.
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
       rd_ptr_seen_q <= '0;
       rx_running_q <= 1'b0;
-      wr_ptr_q <= '0;
-      wr_gray_q <= '0;
       slipped_q <= 1'b0;
     end else begin
       rd_ptr_seen_q <= gray_to_binary(rd_gray_sync);
 
       // Start from an empty buffer once the core side is ready and its read pointer is home
       if (!rx_running_q) begin
-        wr_ptr_q <= '0;
-        wr_gray_q <= '0;
         if (core_ready_sync && rd_ptr_seen_q == 4'd0) begin
           rx_running_q <= 1'b1;
         end
-      end else begin
-        if (!core_ready_sync) begin
-          rx_running_q <= 1'b0;
-        end
-        if (write) begin
-          wr_ptr_q <= wr_ptr_next;
-          wr_gray_q <= binary_to_gray(wr_ptr_next);
-        end
-        if (write_window && full) begin
-          slipped_q <= 1'b1;
-        end
+      end else if (!core_ready_sync) begin
+        rx_running_q <= 1'b0;
       end
+
+      // A slip is shown until either side's reset
+      if (!core_ready_sync) begin
+        slipped_q <= 1'b0;
+      end else if (write_window && full) begin
+        slipped_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_running_q) begin
+      wr_ptr_q <= '0;
+      wr_gray_q <= '0;
+    end else if (write) begin
+      wr_ptr_q <= wr_ptr_next;
+      wr_gray_q <= binary_to_gray(wr_ptr_next);
     end
   end
 
@@ -172,8 +179,6 @@ module elastic_buffer
       wr_ptr_seen_q <= '0;
       core_ready_q <= 1'b0;
       core_running_q <= 1'b0;
-      rd_ptr_q <= '0;
-      rd_gray_q <= '0;
       quantum_valid_q <= 1'b0;
       quantum_q <= '0;
     end else begin
@@ -193,17 +198,22 @@ module elastic_buffer
         core_running_q <= 1'b0;
       end
 
-      // Read side
-      if (!core_running_q || !rx_running_sync) begin
-        rd_ptr_q <= '0;
-        rd_gray_q <= '0;
-      end else if (read) begin
-        rd_ptr_q <= rd_ptr_next;
-        rd_gray_q <= binary_to_gray(rd_ptr_next);
-      end
       if (read) begin
         quantum_q <= entry_q[rd_ptr_q[2:0]];
       end
+    end
+  end
+
+  // Read side
+  // Likewise the core reset clears only the run flags, and the read pointer, which the rx
+  // side reads, returns home an edge later.
+  always_ff @(posedge core_clk) begin
+    if (!core_running_q || !rx_running_sync) begin
+      rd_ptr_q <= '0;
+      rd_gray_q <= '0;
+    end else if (read) begin
+      rd_ptr_q <= rd_ptr_next;
+      rd_gray_q <= binary_to_gray(rd_ptr_next);
     end
   end
 

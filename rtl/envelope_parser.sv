@@ -63,6 +63,7 @@ module envelope_parser
   logic                past_limit_q;
   logic [CONTEXTS-1:0] context_view_q;
   logic                channel_view_q;
+  logic                epam_view_q;      // channel view before the accepted EPAM switched it
   logic                check_valid_q;    // the check stage took a quantum last cycle
   logic                check_epam_q;     // and it was an accepted EPAM
 
@@ -328,9 +329,11 @@ module envelope_parser
       limit_q <= 16'd1040;
       context_view_q <= '0;
       channel_view_q <= 1'b0;
+      epam_view_q <= 1'b0;
     end else begin
       epam_period_q <= epam_period;
       limit_q <= {period_blocks_next, epam_period_q[3:0]};
+      epam_view_q <= channel_view_q;
       if (apply_view) begin
         context_view_q <= context_enable_request;
         channel_view_q <= channel_enable_request;
@@ -450,7 +453,9 @@ module envelope_parser
   logic [63:0]             next_data;
   entry_tag_t              next_tag;
 
-  assign write_epam = channel_view_q && check_epam_q;
+  // The EPAM at which the view switches is written under the old view, so a change that
+  // disables this channel still carries the EPAM on which the merger applies it.
+  assign write_epam = epam_view_q && check_epam_q;
   assign write_loss_open = channel_view_q && check_open_loss_q;
   assign write_loss_close = channel_view_q && check_header_good_q && loss_open_q;
   assign write_payload = channel_view_q && check_payload_q && envelope_ours_q;

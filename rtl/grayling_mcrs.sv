@@ -244,6 +244,10 @@ module grayling_mcrs
   logic [15:0] head_position [2];
   logic [1:0] ready_epoch;
   logic [15:0] ready_position [2];
+  logic [1:0] epam_written;
+
+  assign epam_written[0] = entry_valid[0] && entry_tag[0].kind == KIND_EPAM;
+  assign epam_written[1] = entry_valid[1] && entry_tag[1].kind == KIND_EPAM;
 
   deskew_buffer #(
     .CONTEXTS (CONTEXTS)
@@ -393,6 +397,7 @@ module grayling_mcrs
     .ready_epoch            (ready_epoch),
     .ready_position         (ready_position),
     .progress_update        (progress_update),
+    .epam_written           (epam_written),
     .deskew_overflow        (deskew_overflow),
     .deskew_flush           (deskew_flush),
     .joined                 (joined),

@@ -32,6 +32,7 @@ module merger
   input  logic [1:0]              ready_epoch,
   input  logic [15:0]             ready_position [2],
   input  logic [1:0]              progress_update,
+  input  logic [1:0]              epam_written,
   input  logic [1:0]              deskew_overflow,
   output logic [1:0]              deskew_flush,
   output logic [1:0]              joined,
@@ -92,6 +93,7 @@ module merger
 
   // Per-context vectors kept beside the context file
   logic [CONTEXTS-1:0] poisoned;
+  logic [CONTEXTS-1:0] poisoned_by_loss;     // a loss came before any disable
   logic [CONTEXTS-1:0] holds_blocks;
   logic                write_chain_held;     // the write-back's chain could not be pushed
 
@@ -203,6 +205,7 @@ module merger
     .ready_epoch          (ready_epoch),
     .ready_position       (ready_position),
     .progress_update      (progress_update),
+    .epam_written         (epam_written),
     .passed_epam          (m1_passed_epam),
     .passed_sequence      (m1_passed_sequence),
     .passed_sequence_next (m1_passed_sequence_next),
@@ -483,6 +486,7 @@ module merger
   // ==========================================================================
 
   logic       m2_poisoned;                // poisoned vector bit of this context, as of now
+  logic       m2_poisoned_by_loss;
   logic       m2_enabled;
   logic [7:0] last_word_limit;
   logic       max_frame_zero;
@@ -492,6 +496,7 @@ module merger
     .touch               (m2_touch),
     .payload             (m2_payload),
     .poisoned            (m2_poisoned),
+    .poisoned_by_loss    (m2_poisoned_by_loss),
     .enabled             (m2_enabled),
     .loss_open           (loss_open),
     .uncorr              (m2_uncorr),
@@ -610,35 +615,46 @@ module merger
   // frame from its enable bit. A touch clears the mark unless the chain could not
   // be pushed for reclaim, in which case a later touch or sweep retries. The
   // vectors take each context update from the write-back registers, so the
-  // pack stage's result drives none of their 48 bits.
+  // pack stage's result drives none of their bits. A mark keeps its first cause,
+  // because a frame that holds no block waits for its next entry or its disable,
+  // and the drop is counted under the cause that came first.
   logic [CONTEXTS-1:0] in_frame_next;
   logic [CONTEXTS-1:0] holds_blocks_next;
+  logic [CONTEXTS-1:0] poisoned_kept;
   logic [CONTEXTS-1:0] poisoned_next;
+  logic [CONTEXTS-1:0] poisoned_by_loss_next;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       if (context_write & context_write_select[i]) begin
-        in_frame_next[i]     = context_write_state.in_frame;
-        holds_blocks_next[i] = context_write_state.has_block;
-        poisoned_next[i]     = write_chain_held;
+        in_frame_next[i]         = context_write_state.in_frame;
+        holds_blocks_next[i]     = context_write_state.has_block;
+        poisoned_kept[i]         = write_chain_held;
+        poisoned_by_loss_next[i] = 1'b0;
       end else begin
-        in_frame_next[i]     = in_frame[i];
-        holds_blocks_next[i] = holds_blocks[i];
-        poisoned_next[i]     = poisoned[i];
+        in_frame_next[i]         = in_frame[i];
+        holds_blocks_next[i]     = holds_blocks[i];
+        poisoned_kept[i]         = poisoned[i];
+        poisoned_by_loss_next[i] = poisoned_by_loss[i];
       end
-      poisoned_next[i] = poisoned_next[i] | (in_frame_next[i] & (loss_open_next | ~context_enable_applied[i]));
+      poisoned_next[i] = poisoned_kept[i] | (in_frame_next[i] & (loss_open_next | ~context_enable_applied[i]));
+      if (~poisoned_kept[i] & in_frame_next[i] & loss_open_next) begin
+        poisoned_by_loss_next[i] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_frame     <= '0;
-      holds_blocks <= '0;
-      poisoned     <= '0;
+      in_frame         <= '0;
+      holds_blocks     <= '0;
+      poisoned         <= '0;
+      poisoned_by_loss <= '0;
     end else begin
-      in_frame     <= in_frame_next;
-      holds_blocks <= holds_blocks_next;
-      poisoned     <= poisoned_next;
+      in_frame         <= in_frame_next;
+      holds_blocks     <= holds_blocks_next;
+      poisoned         <= poisoned_next;
+      poisoned_by_loss <= poisoned_by_loss_next;
     end
   end
 
@@ -649,21 +665,26 @@ module merger
   // and from the vectors otherwise (which already hold the write-back's
   // update), so the wide AND-OR stays out of the loop.
   logic read_poisoned_next;
+  logic read_poisoned_by_loss_next;
   logic read_enabled_next;
 
   assign read_poisoned_next = |(poisoned_next & context_read_select);
+  assign read_poisoned_by_loss_next = |(poisoned_by_loss_next & context_read_select);
   assign read_enabled_next  = apply_config ? |(context_enable_request & context_read_select)
                                            : |(context_enable_applied & context_read_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m2_poisoned <= 1'b0;
-      m2_enabled  <= 1'b0;
+      m2_poisoned         <= 1'b0;
+      m2_poisoned_by_loss <= 1'b0;
+      m2_enabled          <= 1'b0;
     end else begin
       if (forward_pack) begin
-        m2_poisoned <= pack_chain_held | (pack_state.in_frame & (loss_open_next | ~read_enabled_next));
+        m2_poisoned         <= pack_chain_held | (pack_state.in_frame & (loss_open_next | ~read_enabled_next));
+        m2_poisoned_by_loss <= pack_state.in_frame & loss_open_next;
       end else begin
-        m2_poisoned <= read_poisoned_next;
+        m2_poisoned         <= read_poisoned_next;
+        m2_poisoned_by_loss <= read_poisoned_by_loss_next;
       end
       m2_enabled <= read_enabled_next;
     end

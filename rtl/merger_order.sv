@@ -21,6 +21,7 @@ module merger_order
   input  logic [1:0]  ready_epoch,
   input  logic [15:0] ready_position [2],
   input  logic [1:0]  progress_update,    // parser handled a quantum
+  input  logic [1:0]  epam_written,       // an EPAM entry enters the deskew buffer
   input  logic        passed_epam,        // the read stage holds an EPAM passed last cycle
   input  logic [15:0] passed_sequence,
   input  logic [15:0] passed_sequence_next, // passed_sequence + 1
@@ -39,10 +40,9 @@ module merger_order
   logic [15:0] sequence_last;              // M as registered
   logic [15:0] sequence_last_next;         // M + 1 as registered
   logic        epoch_parity;               // E
-  logic [1:0]  popped_before;
 
   assign epoch_parity = passed_epam ? passed_sequence[0] : sequence_last[0];
-  logic [HOLD_COUNT_BITS-1:0]  epam_age [2];     // cycles an EPAM has stood at the head
+  logic [HOLD_COUNT_BITS-1:0]  epam_age [2];     // cycles since the channel's last EPAM write
   logic [1:0]  locked_before;
   logic [1:0]  flushing;
   logic [STALL_COUNT_BITS-1:0] stall_count [2];
@@ -131,15 +131,17 @@ module merger_order
   logic [1:0] join_request;
   logic       one_joined;
 
-  // The hold and the lone join are timed from the moment the EPAM reached the
-  // head, not from the moment the other channel left, because a channel that
-  // leaves at its own EPAM has already kept this one waiting. The age restarts
-  // in the cycle after a pop, since the next EPAM may follow at once.
+  // The hold and the lone join are timed from the EPAM's write into the deskew
+  // buffer. Counted from the head, a leading channel's EPAM would wait there for
+  // the skew first, and the entries written behind it would overflow the buffer.
+  // EPAMs are at least 1,024 quanta apart, so the EPAM at the head is the last one
+  // written, unless the merger has fallen an EPAM period behind, and then the hold
+  // still ends no later than it would from the head.
   logic [1:0] epam_aged;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      epam_aged[c] = (epam_age[c] >= HOLD_COUNT_BITS'(HOLD_CYCLES - 1)) & ~popped_before[c];
+      epam_aged[c] = epam_age[c] >= HOLD_COUNT_BITS'(HOLD_CYCLES - 1);
     end
   end
   assign one_joined     = joined[0] ^ joined[1];
@@ -250,7 +252,6 @@ module merger_order
       epam_age[1]          <= '0;
       sequence_last        <= 16'd0;
       sequence_last_next   <= 16'd1;
-      popped_before        <= 2'b00;
       locked_before <= 2'b00;
       flushing      <= 2'b00;
     end else begin
@@ -258,14 +259,13 @@ module merger_order
       locked_before <= parser_locked;
       flushing      <= flush_request;
 
-      popped_before <= head_pop;
       if (passed_epam) begin
         sequence_last      <= passed_sequence;
         sequence_last_next <= passed_sequence_next;
       end
 
       for (int c = 0; c < 2; c++) begin
-        if (~is_epam[c] | popped_before[c]) begin
+        if (epam_written[c]) begin
           epam_age[c] <= '0;
         end else if (~epam_aged[c]) begin
           epam_age[c] <= epam_age[c] + 1'b1;

@@ -6,6 +6,7 @@ module merger_pack
   input  logic                    touch,            // payload or poison service of this context
   input  logic                    payload,          // a quantum comes with the touch
   input  logic                    poisoned,
+  input  logic                    poisoned_by_loss,
   input  logic                    enabled,
   input  logic                    loss_open,
   input  logic                    uncorr,
@@ -290,6 +291,7 @@ module merger_pack
   // The next state holds only the lane-4 frame, and the lane-0 frame is
   // counted here, so it adds nothing to the context loop. A quantum can
   // therefore end up to three dropped frames.
+  logic drop_cause_loss;
   logic old_drop_loss;
   logic new_drop_loss;
   logic old_drop_other;
@@ -297,9 +299,10 @@ module merger_pack
   logic empty_start_loss;
   logic empty_start_other;
 
-  assign old_drop_loss     = touch & service_drop & enabled;
+  assign drop_cause_loss   = poisoned ? poisoned_by_loss : enabled;
+  assign old_drop_loss     = touch & service_drop & drop_cause_loss;
   assign new_drop_loss     = touch & new_frame & starts_poisoned;
-  assign old_drop_other    = touch & ((service_drop & ~enabled) | (live & finish & empty));
+  assign old_drop_other    = touch & ((service_drop & ~drop_cause_loss) | (live & finish & empty));
   assign empty_start       = touch & new_frame & start_lane0 & start_lane4;
   assign empty_start_loss  = empty_start & starts_poisoned;
   assign empty_start_other = empty_start & ~starts_poisoned;

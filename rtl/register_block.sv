@@ -77,7 +77,7 @@ module register_block
   localparam logic [2:0] ADDRESS_HIGH_WATER = 3'd7;
   localparam logic [15:0] ADDRESS_DUPLICATE = 16'h0008;
   localparam logic [15:0] ADDRESS_REVISION  = 16'h000E;
-  localparam logic [31:0] REVISION_VALUE    = 32'h00000201;
+  localparam logic [31:0] REVISION_VALUE    = 32'h00000300;
 
   // Response status
   localparam logic [1:0] STATUS_OK      = 2'd0;
@@ -377,7 +377,11 @@ module register_block
 
   assign write_basic = write_now && lookup_group_q == GROUP_BASIC;
   assign write_control = write_now && lookup_group_q == GROUP_CONTROL;
-  assign start_change = write_control || (write_basic && request_address_q[2:0] == ADDRESS_CONTROL);
+  // A write that leaves the requested value as it is starts no change. The lookup stage read
+  // that value, and only a commit changes it.
+  assign start_change = (write_control && request_data_q[0] != lookup_control_q[0])
+                        || (write_basic && request_address_q[2:0] == ADDRESS_CONTROL
+                            && request_data_q[1:0] != lookup_basic_q[1:0]);
 
   // Activation sequence: the newer of the locked parsers' last EPAMs, modulo 2^16, plus two.
   // It takes three stages from one snapshot, which the margin of two EPAMs covers.
