@@ -170,7 +170,8 @@ tolerances the buffer never fills.
 
 The quanta are interpreted as the Grayling-MCRS specification, sections Quanta
 and control codes, Header and EPAM fields and CRC-8, describes. Channel N's
-quanta are used only while the channel is enabled (CONTROL) and joined.
+quanta are used for frames only while the channel is enabled (CONTROL) and
+joined.
 
 
 Output stream
@@ -337,7 +338,8 @@ build, and the context registers exist for i below CONTEXTS.
      - 8, 9
      - RO
      - 0
-     - elastic buffer 0, 1 slipped since its last reset
+     - elastic buffer 0, 1 slipped since its last reset (rxN_rst_n or
+       core_rst_n)
    * - 0x006
      - FREE_BLOCKS
      - 8:0
@@ -374,13 +376,13 @@ build, and the context registers exist for i below CONTEXTS.
      - 15:8
      - RO
      - 0x02
-     - base-layer revision, 2 on every layout of release 2.x (release 2.1)
+     - base-layer revision, 3 on release 2.2
    * -
      -
      - 7:0
      - RO
-     - 0x01
-     - metal revision, 1 on release 2.1
+     - 0x00
+     - metal revision, 0 on release 2.2
    * -
      -
      - 31:16
@@ -422,17 +424,18 @@ Every other address answers status 2, and so do the context registers for i
 from CONTEXTS to 63. Releases 1.0 and 1.1 have no DUPLICATE_LLID and answer
 status 2 at 0x008 as well.
 
-REVISION is new in release 2.1 and reads 0x00000201 there. It is read only: a
-write to it is answered ok, has no effect, and its response word 1 is zero.
-Releases 1.0 to 2.0 answer status 2 at 0x00E. Software tells the releases
-apart with two reads:
+REVISION reads 0x00000300 on release 2.2. It is read only: a write to it is
+answered ok, has no effect, and its response word 1 is zero. Release 2.1,
+the first with REVISION, reads 0x00000201, and releases 1.0 to 2.0 answer
+status 2 at 0x00E. Software tells the releases apart with two reads:
 
 - 0x008 answered with status 2: release 1.0 or 1.1.
 - 0x008 answered ok and 0x00E answered with status 2: release 1.2 or 2.0
   (the two differ only in the core clock that they are built for).
 - 0x00E answered ok: bits 15:8 give the base-layer revision and bits 7:0 the
-  metal revision, 0x0201 for release 2.1. A later metal change of the
-  release 2.0 layout keeps bits 15:8 at 2 and counts bits 7:0 up.
+  metal revision, 0x0201 for release 2.1 (a metal change of the release 2.0
+  layout) and 0x0300 for release 2.2 (a new layout). A metal change keeps
+  bits 15:8 and counts bits 7:0 up.
 
 The single-bit neighbours of 0x00E keep their meaning: 0x006 (FREE_BLOCKS) and
 0x10E (CTX_TAG[14]) answer as before, and every other address that differs from
@@ -449,7 +452,8 @@ CONTROL and CTX_CONTROL read back the requested enables. A change reaches both
 parsers and the merger at a common EPAM, as the Grayling-MCRS specification,
 section Configuration ordering, describes. STATUS bit 5 is set from the write
 until all three have applied it, and CTX_CONTROL bit 1 shows the merger's
-view. A context is drained when no frame of it is in progress, none is queued
+view. A write that leaves the requested value as it is, answered ok while no
+change is pending, starts no change and leaves STATUS bit 5 clear. A context is drained when no frame of it is in progress, none is queued
 and none is in the output engine up to its accepted last word.
 
 MAX_FRAME, MAX_ENVELOPE and EPAM_PERIOD take effect at once. A frame or
@@ -481,7 +485,10 @@ A header error is counted for a header quantum, found by a locked parser
 outside an envelope, that fails its CRC, position or length check or carries
 the flag. A flagged header quantum is therefore counted both as a header error
 and as an uncorrectable quantum. Each dropped frame is counted once, under the
-first cause that hits it.
+first cause that hits it. A frame poisoned by a loss and dropped later by its
+context's disable counts in DROPPED_LOSS. A drop is counted when the merger
+applies it, which for a poisoned frame that holds no block is at its
+context's next entry or disable.
 
 
 Where requests meet
@@ -586,7 +593,10 @@ section Resets, derives that length and gives the internal effect.
    * - rxN_rst_n
      - Quanta on channel N are discarded. The channel is not joined, and if
        it is enabled a loss is open, so frames in progress are dropped. The
-       other channel, the stream and the registers run on.
+       other channel, the stream and the registers run on. If rxN_clk is
+       stopped, the reset acts at the clock's first edges once it runs again.
+       Until then a joined channel leaves by its stop timeout, and STATUS
+       keeps showing parser N locked and elastic buffer N running.
      - Quanta at the pins within the first 6 rxN_clk edges may be discarded,
        and every later one is taken. The channel rejoins at a later EPAM.
 
