@@ -2,7 +2,6 @@ TOP := grayling_mcrs
 
 include tools/tools.mk
 include flow/config.mk
-include eco/config.mk
 include tools/equiv.mk
 include tools/simulate.mk
 
@@ -14,23 +13,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # OUTPUT FOLDERS
-# METAL=1 turns every target below to release 2.1, the metal-only ECO of the release
-# 2.0 layout, whose patched sources make metal-source copies to build/metal/src.
-METAL_OUT := build/metal
-METAL_SOURCE := $(METAL_OUT)/src
-ifeq ($(METAL),1)
-DESIGN_JSON := $(METAL_OUT)/design.json
-SYNTH_OUT := $(METAL_OUT)/synth
-FLOW_OUT := $(METAL_OUT)/flow
-STAMPS := $(METAL_OUT)/stamps
-VIEWS_OUT := $(METAL_OUT)/views
-CHECKS_OUT := $(METAL_OUT)/checks
-EQUIV_OUT := $(METAL_OUT)/equiv
-SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
-EQUIV_USED_FLOPS := $(METAL_OUT)/flow/plan/used_flops.tsv
-USED_SPARES := $(METAL_OUT)/flow/plan/spares_used.tsv
-$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: run make metal-source first))
-else
 DESIGN_JSON := design_fast.json
 SYNTH_OUT := build/synth
 FLOW_OUT := build/flow
@@ -38,14 +20,13 @@ STAMPS := build/stamps
 VIEWS_OUT := build/views
 CHECKS_OUT := build/checks
 SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
-endif
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export THREADS PLATFORM_DIR FLOW_OUT SYNTH_OUT CONTEXTS SYNTH_EFFORT RTL_FILES
 export AREA_PER_PERIOD LAYOUT_EFFORT CORE_UTILIZATION CORE_GROWTH TAP_SHARE CORE_MARGIN MACRO_CHANNEL MACRO_HALO PLACE_DENSITY SPARE_GROUPS TEST_TREE_MAX_SLEW SETUP_MARGIN CLOCK_VT CTS_MAX_SKEW HOLD_MARGIN SHIFT_HOLD_MARGIN ROUTE_ADJUSTMENT
 export NETLIST := $(SYNTH_OUT)/$(TOP).v
 
-.PHONY: metal-source metal-eco metal-report revision-slack ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline spare-reach check-physical hold-buffers check-views port-timing lookup-slack signoff clean FORCE
+.PHONY: ci model all synth floorplan power place cts route eco tune final views picture check-floorplan check-flow early equiv scan-shift reset-x check-gray check-clocks check-slvt check-outline spare-reach check-physical hold-buffers check-views port-timing lookup-slack signoff clean FORCE
 all: final
 
 # CONTENT STAMPS
@@ -75,8 +56,6 @@ endef
 
 # The DEF is written with the database.
 $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb ;
-
-ifneq ($(METAL),1)
 
 FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
 $(eval $(call stamp,floorplan,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_SHARE) $(CORE_MARGIN) $(MACRO_CHANNEL)))
@@ -118,78 +97,6 @@ tune: $(FLOW_OUT)/threshold_swaps.tsv
 $(eval $(call stamp,final,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/threshold_swaps.tsv flow/common.tcl flow/final.tcl constraints/func.sdc,$(LAYOUT_VERSION) $(SPARE_GROUPS)))
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sha
 	$(call layout_stage,final)
-endif
-
-# RELEASE 2.1
-# The frozen sources are copied and the patch set applied; the copy has a design
-# description of its own, with its paths from the project root.
-METAL_FROZEN := design_fast.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m model/Makefile tests/cases/*/*))
-METAL_SOURCE_STAMP := build/stamps/metal_source.sha
-$(METAL_SOURCE_STAMP): FORCE eco/series $(METAL_PATCHES) $(METAL_FROZEN) scripts/metal_design.py
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-$(METAL_OUT)/design.json: $(METAL_SOURCE_STAMP)
-	rm -rf $(METAL_SOURCE)
-	@mkdir -p $(METAL_SOURCE)
-	@cp -r --parents $(METAL_FROZEN) $(METAL_SOURCE)/
-	@echo "copied $(words $(METAL_FROZEN)) release 2.0 files to $(METAL_SOURCE)"
-	for patch in $(METAL_PATCHES); do patch -p1 -F0 -s --no-backup-if-mismatch -d $(METAL_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	python3 scripts/metal_design.py --source $(METAL_SOURCE) --out $@
-metal-source: $(METAL_OUT)/design.json
-
-# The metal-only ECO works on the release 2.0 final database, which it checks by its
-# DEF's checksum. The patch module is cut out of the patched copy, mapped onto the spare
-# cell types alone, and each gate given a free spare near its pins; the stage then
-# rewires the spares and routes the changed nets.
-METAL_BASE := build/flow
-METAL_PLAN := $(FLOW_OUT)/plan
-METAL_MAP := eco/revision.json
-METAL_MODULE := $(METAL_SOURCE)/rtl/revision_register.sv
-ifeq ($(METAL),1)
-$(eval $(call stamp,metal_plan,$(METAL_BASE)/final.def $(METAL_BASE)/final.v $(METAL_BASE)/spares_placed.tsv $(METAL_MAP) $(METAL_MODULE) scripts/metal_plan.py scripts/spare_liberty.py,$(SYNTHESIS_VERSION) $(PLATFORM_DIR)))
-$(METAL_PLAN)/edits.tsv: $(STAMPS)/metal_plan.sha
-	@echo "$(METAL_BASE_DEF_SHA256)  $(METAL_BASE)/final.def" | sha256sum --check --status || { echo "$(METAL_BASE)/final.def is not the release 2.0 layout"; exit 1; }
-	rm -rf $(METAL_PLAN)
-	@mkdir -p $(METAL_PLAN)
-	python3 scripts/metal_plan.py extract --map $(METAL_MAP) --source $(METAL_MODULE) --netlist $(METAL_BASE)/final.v --defs $(METAL_BASE)/final.def --out $(METAL_PLAN)
-	python3 scripts/spare_liberty.py --lib $(SPARE_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz --cells NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R --out $(METAL_PLAN)/spare_simple.lib
-	python3 scripts/spare_liberty.py --lib $(SPARE_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz --cells INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R --out $(METAL_PLAN)/spare_invbuf.lib
-	python3 scripts/spare_liberty.py --lib $(SPARE_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz --cells AO22x1_ASAP7_75t_R --out $(METAL_PLAN)/spare_ao.lib
-	$(PATCH_SYNTHESIZE) > $(METAL_PLAN)/synth.log 2>&1 || { tail -20 $(METAL_PLAN)/synth.log; exit 1; }
-	python3 scripts/metal_plan.py assign --map $(METAL_MAP) --mapped $(METAL_PLAN)/patch_mapped.v --netlist $(METAL_BASE)/final.v \
-	  --defs $(METAL_BASE)/final.def --spares $(METAL_BASE)/spares_placed.tsv --out $(METAL_PLAN)
-$(eval $(call stamp,metal,$(METAL_PLAN)/edits.tsv $(METAL_BASE)/final.def eco/metal.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc,$(LAYOUT_VERSION) $(METAL_LAYERS)))
-$(FLOW_OUT)/final.odb: $(STAMPS)/metal.sha
-	@mkdir -p $(FLOW_OUT)
-	cp $(foreach table,scan_chains.tsv scan_chains_placed.tsv spares_placed.tsv spares.tsv place.def,$(METAL_BASE)/$(table)) $(FLOW_OUT)/
-	METAL_BASE=$(METAL_BASE) METAL_LAYERS=$(METAL_LAYERS) $(LAYOUT_STAGE) eco/metal.tcl > $(FLOW_OUT)/final.log 2>&1 || { grep -E "ERROR|Error" $(FLOW_OUT)/final.log | tail -20; exit 1; }
-endif
-SPARE_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-
-# The nets that the metal change redrew and the layers of each, against the base.
-metal-report: $(METAL_OUT)/flow/final.def
-	@mkdir -p $(METAL_OUT)/checks
-	python3 scripts/metal_report.py --base $(METAL_BASE)/final.def --changed $(METAL_OUT)/flow/final.def --out $(METAL_OUT)/checks/metal_nets.tsv
-
-# REVISION CONNECTION POINTS
-# Slack at the register outputs and commit endpoints that the REVISION logic joins, in
-# func at SS and in both modes at FF, one corner a session.
-REVISION_RUNS := func:slow:constraints/func.sdc func:fast:constraints/func.sdc shift:fast:constraints/shift.sdc
-revision-slack: $(FLOW_OUT)/final.gds
-	@mkdir -p $(CHECKS_OUT)
-	for run in $(REVISION_RUNS); do \
-	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
-	  MODE=$$mode CORNER=$$corner NETLIST=$(FLOW_OUT)/final.v SPEF=$(FLOW_OUT)/final.spef SDC=$$sdc \
-	    $(PINNED) sta -no_init -exit -threads 2 scripts/revision_slack.tcl > $(CHECKS_OUT)/revision_slack_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  grep -q "^REVISION_DONE $$mode $$corner" $(CHECKS_OUT)/revision_slack_$${mode}_$$corner.log || { echo "revision slack $$mode $$corner ended early"; exit 1; }; \
-	done
-
-# Release 2.0 to its final database, then release 2.1 from it.
-metal-eco:
-	$(MAKE) METAL=0 final
-	$(MAKE) METAL=0 metal-source
-	$(MAKE) METAL=1 synth final
 
 $(eval $(call stamp,gds,$(FLOW_OUT)/final.def flow/gds.py,$(PLATFORM_DIR)))
 $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
@@ -197,14 +104,6 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
 final: $(FLOW_OUT)/final.gds
 
 # HAND-OFF VIEWS
-# A metal change keeps the abstract: its LEF must equal the base's byte for byte, and
-# the pin table of the integration notes is checked rather than written.
-ifeq ($(METAL),1)
-PIN_TABLE = cmp $@ build/views/$(TOP).lef && echo "$@ equals the release 2.0 abstract" && \
-  python3 scripts/pin_table.py --lef $@ --doc doc/integration.rst --check
-else
-PIN_TABLE = python3 scripts/pin_table.py --lef $@ --doc doc/integration.rst --layout "the routed $(LAYOUT_NOTE)"
-endif
 # Timing views are written one corner a session; the abstract comes with the slow one.
 # The hand-off constraints are the project's with the mean clock arrivals of each mode and
 # corner written as numbers, and the pin table of the integration notes is rewritten.
@@ -221,7 +120,7 @@ $(VIEWS_OUT)/$(TOP).lef: $(STAMPS)/views.sha
 	VIEW_CORNER=fast $(LAYOUT_STAGE) flow/views.tcl > $(VIEWS_OUT)/fast.log 2>&1 || { grep -E "ERROR|Error" $(VIEWS_OUT)/fast.log | tail -20; exit 1; }
 	$(PINNED) python3 scripts/handoff_sdc.py write $(HANDOFF_TIMING)
 	cp $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef $(VIEWS_OUT)/
-	$(PIN_TABLE)
+	python3 scripts/pin_table.py --lef $@ --doc doc/integration.rst --layout "the routed $(LAYOUT_NOTE)"
 views: $(VIEWS_OUT)/$(TOP).lef
 
 # The hand-off constraints timed against the project's in fresh sessions, each timing
@@ -257,7 +156,7 @@ $(SIM_CELLS): scripts/scan_shift.py
 scan-shift: $(SIM_CELLS) $(FLOW_OUT)/final.v
 	python3 scripts/scan_shift.py prepare --netlist $(FLOW_OUT)/final.v --chains $(FLOW_OUT)/scan_chains.tsv \
 	  --sdc constraints/shift.sdc --cells $(SIM_CELLS) --models $(SRAM_MODELS) --spare-groups $(SPARE_GROUPS) \
-	  $(if $(EQUIV_USED_FLOPS),--used-flops $(EQUIV_USED_FLOPS)) --out $(CHECKS_OUT)/scan_chains.svh
+	  --out $(CHECKS_OUT)/scan_chains.svh
 	$(SIMULATE) +incdir+$(CHECKS_OUT) $(SIM_CELLS) $(SRAM_MODELS) $(FLOW_OUT)/final.v tb/scan_shift_tb.sv \
 	  --top scan_shift_tb > $(CHECKS_OUT)/scan_shift.log 2>&1 || { status=$$?; grep -v warning $(CHECKS_OUT)/scan_shift.log | tail -20; echo "simulation exit $$status (124 is the time-out)"; exit 1; }
 	python3 scripts/scan_shift.py judge --log $(CHECKS_OUT)/scan_shift.log --pass-line "SCAN SHIFT PASS"
@@ -301,45 +200,25 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_64x28,$(LEF_DIR)/$(macro).lef)
 
-# The metal change moves no cell, so its routed DEF is judged as the placement.
-ifeq ($(METAL),1)
-PLACED_DEF := $(FLOW_OUT)/final.def
-else
 PLACED_DEF := $(FLOW_OUT)/place.def
-endif
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(FLOW_OUT)/scan_chains_placed.tsv --lef $(CELL_LEFS)
 
-# The layout picture is drawn by KLayout from the routed DEF; release 2.1's marks the
-# spare cells that the metal change uses.
-ifneq ($(METAL),1)
+# The layout picture is drawn by KLayout from the routed DEF.
 picture: doc/layout.png
 $(eval $(call stamp,picture,$(FLOW_OUT)/final.def flow/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
 doc/layout.png: $(STAMPS)/picture.sha
 	klayout -zz -r flow/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
 	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
-else
-picture: doc/layout_release_2_1.png
-$(eval $(call stamp,picture,$(FLOW_OUT)/final.def $(USED_SPARES) flow/picture.py eco/picture.py,$(PLATFORM_DIR) $(SPARE_GROUPS)))
-doc/layout_release_2_1.png: $(STAMPS)/picture.sha
-	klayout -zz -r eco/picture.py -rd platform=$(PLATFORM_DIR) -rd design=$(FLOW_OUT)/final.def -rd output=$@ \
-	  -rd expected_macros=14 -rd expected_spare_groups=$(SPARE_GROUPS) -rd cells=$(USED_SPARES) > $(FLOW_OUT)/picture.log 2>&1 || { grep -v "^Warning" $(FLOW_OUT)/picture.log | tail -20; exit 1; }
-endif
 
 # Slack, router DRC, wires, supplies, macros and constraints of the routed layout.
-# The metal change has one stage, which writes the final database and its reports.
-ifeq ($(METAL),1)
-STAGES := final
-ROUTER_DRC := $(FLOW_OUT)/metal_drc.rpt
-else
 STAGES := floorplan power place cts route eco tune final
 ROUTER_DRC := $(FLOW_OUT)/route_drc.rpt $(FLOW_OUT)/eco_drc.rpt
-endif
 check-flow: $(FLOW_OUT)/final.gds
 	python3 scripts/check_flow.py --log $(FLOW_OUT)/final.log --drc $(ROUTER_DRC) \
 	  --stage-logs $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).log) --macros 14 \
-	  --def $(FLOW_OUT)/final.def --netlist $(NETLIST) $(if $(USED_SPARES),--used $(USED_SPARES))
+	  --def $(FLOW_OUT)/final.def --netlist $(NETLIST)
 
 # Constraints and taps of the placed layout, as CI judges them.
 early: $(FLOW_OUT)/place.odb
@@ -348,8 +227,7 @@ early: $(FLOW_OUT)/place.odb
 # CONTINUOUS INTEGRATION
 # The README's test command: the functional sign-off checks, the full flow to the routed
 # database, its equivalence with the RTL, the floorplan and flow checks, and the early
-# constraint run; then release 2.1: the patched copy's functional checks, the metal
-# ECO on that database and its equivalence with the patched RTL.
+# constraint run.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final
@@ -357,17 +235,11 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out build/signoff/ci_early
-	$(MAKE) metal-source
-	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/ci_metal_function
-	$(MAKE) METAL=1 synth final
-	$(MAKE) METAL=1 equiv
-	$(MAKE) METAL=1 check-flow metal-report
 
 # PHYSICAL TARGETS
 # Gray buses, clock trees, SLVT share, utilization and outline of the routed layout,
 # each corner timed in a session of its own. The Gray-bus table in doc/ is rewritten.
-# The metal change writes its Gray-bus table beside its checks; the notes keep release 2.0's.
-GRAY_TABLE := $(if $(filter 1,$(METAL)),$(CHECKS_OUT)/gray_bus_table.rst,doc/gray_bus_table.rst)
+GRAY_TABLE := doc/gray_bus_table.rst
 PHYSICAL_TIMING := --netlist $(FLOW_OUT)/final.v --spef $(FLOW_OUT)/final.spef --sdc constraints/func.sdc --platform $(PLATFORM_DIR)
 check-gray: $(FLOW_OUT)/final.gds
 	$(PINNED) python3 scripts/check_physical.py gray $(PHYSICAL_TIMING) --out $(CHECKS_OUT)/gray --table $(GRAY_TABLE) --layout-note "$(LAYOUT_NOTE)"
@@ -379,28 +251,21 @@ check-outline: $(FLOW_OUT)/final.gds
 	python3 scripts/check_physical.py outline --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --spare-groups $(SPARE_GROUPS) --limits $(SIGNOFF_CONFIG)
 # Logic cells within reach of each spare group
 spare-reach: $(FLOW_OUT)/final.def
-	python3 scripts/spare_reach.py --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --groups $(SPARE_GROUPS) \
-	  $(if $(USED_SPARES),--used $(USED_SPARES))
+	python3 scripts/spare_reach.py --def $(FLOW_OUT)/final.def --lef $(CELL_LEFS) --groups $(SPARE_GROUPS)
 check-physical: check-gray check-clocks check-slvt check-outline spare-reach
 
 # SIGN-OFF
-# Release 2.0 from a clean build to GDS and its views, the project's own checks on its
-# layout and one whole run of the sign-off command, then release 2.1 as the metal change
-# of that layout, with its own checks and whole run. Each run records its figures. It
-# runs outside CI. Every step runs even when one before it fails, and the target fails
-# if any did.
+# The layout from a clean build to GDS and its views, the project's own checks on it and
+# one whole run of the sign-off command, which records its figures. It runs outside CI.
+# Every step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan check-flow equiv scan-shift reset-x check-physical check-views hold-buffers port-timing
-METAL_OWN_CHECKS := $(OWN_CHECKS) metal-report revision-slack
-SIGNOFF_STEPS := own_checks signoff metal_build metal_own_checks metal_signoff
+SIGNOFF_STEPS := own_checks signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) final views
 	@mkdir -p build/logs
 	$(MAKE) -k $(OWN_CHECKS) > build/logs/own_checks.log 2>&1; echo $$? > build/logs/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) --record; echo $$? > build/logs/signoff.status
-	{ $(MAKE) metal-source && $(MAKE) METAL=1 synth final views; } > build/logs/metal_build.log 2>&1; echo $$? > build/logs/metal_build.status
-	$(MAKE) METAL=1 -k $(METAL_OWN_CHECKS) > build/logs/metal_own_checks.log 2>&1; echo $$? > build/logs/metal_own_checks.status
-	signoff run signoff/$(TOP)_metal.toml --record; echo $$? > build/logs/metal_signoff.status
 	@for step in $(SIGNOFF_STEPS); do echo "$$step exit $$(cat build/logs/$$step.status)"; done
 	@for step in $(SIGNOFF_STEPS); do test "$$(cat build/logs/$$step.status)" = 0 || exit 1; done
 
@@ -408,4 +273,4 @@ model:
 	$(MAKE) -C model model
 
 clean:
-	rm -rf build/synth build/flow build/stamps $(METAL_OUT)
+	rm -rf build/synth build/flow build/stamps

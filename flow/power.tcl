@@ -20,9 +20,9 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 under every row, straps on M5, M6 and M7, and the mesh on M8
 # and M9, whose straps are the block's supply pins. M7 and M8 have half the pitch of M9,
-# because the descriptor macros on the east edge draw 4.4 mW each and dropped 3.1%
-# with M8 at the pitch of M9: every point now has an M7 and an M8 pair within about 4 um. The M6 pitch stays under the
-# 6 um height of the descriptor macros, so a VDD and a VSS strap cross each of them.
+# so every point has an M7 and an M8 pair within about 4 um, the descriptor macros on
+# the east edge included. The M6 pitch stays under the 6 um height of the descriptor
+# macros, so a VDD and a VSS strap cross each of them.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -50,10 +50,10 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 # DESCRIPTOR SRAM GRID
-# A 64x28 macro draws about 4.4 mW on 88 um2. With one core M6 strap of each supply
-# across it and the nearest M7 at its east end, the sign-off run found 6.6% of drop
-# inside it. These macros get M6 straps of their own at a quarter of the core pitch,
-# which join the core M7 straps that cross them.
+# A 64x28 macro draws 0.5 mW on 88 um2 in the IR analysis.
+# With only one core M6 strap of each supply across it, its M4 bars would reach the
+# nearest M7 at its east end alone. These macros get M6 straps of their own at a
+# quarter of the core pitch, which join the core M7 straps that cross them.
 define_pdn_grid -name descriptor_srams -macro -cells {fakeram7_64x28} -voltage_domains Core -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid descriptor_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid descriptor_srams -layer M6 -width 0.16 -spacing 0.096 -pitch 1.296 -offset 0.3
