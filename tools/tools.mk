@@ -13,8 +13,3 @@ SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
 LAYOUT_SETTINGS := tools/layout_settings.tcl
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1) $(shell sha256sum $(LAYOUT_SETTINGS) | cut -c1-16)
 LAYOUT_STAGE = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(PINNED) laypnr -exit
-
-# SPARE MAPPING
-# The patch logic of a metal-only change, onto the spare cell types alone.
-PATCH_SYNTHESIZE = $(PINNED) gatesyn --top patch_logic --lib $(METAL_PLAN)/spare_simple.lib --lib $(METAL_PLAN)/spare_invbuf.lib \
-  --lib $(METAL_PLAN)/spare_ao.lib --threads 1 --same-polarity -o $(METAL_PLAN)/patch_mapped.v $(METAL_PLAN)/patch_logic.v $(METAL_PLAN)/patch_core.v
