@@ -1,7 +1,8 @@
 include = "signoff/grayling_mcrs_fast.limits.toml"
 design = "design_fast.json"
 
-# Release 2.0: the release 1.2 function at a core clock of 1562.5 MHz (640 ps).
+# Release 2.2 at a core clock of 1562.5 MHz (640 ps): the release 2.0 function with REVISION
+# and the repairs of release 2.2.
 
 # A trial layout in another folder can be judged with -D flow=FOLDER.
 [vars]
@@ -123,4 +124,24 @@ fails = "bench"
 # lane-0 /S/.
 [[fault]]
 patch = "signoff/faults/upper_view_after_lane0_start.patch"
+fails = "bench"
+
+# FAULTS IN THE REVISION REGISTER
+# The mutant draw seldom lands in the REVISION decode, so each of its rules has a
+# planted fault: the full address, the value alone, the value's bits, and no effect
+# of a write.
+[[fault]]
+patch = "signoff/faults/revision_ignores_bit_12.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/revision_shows_free_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/revision_value_bit_8_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/revision_write_clears_high_water.patch"
 fails = "bench"
