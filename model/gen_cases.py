@@ -786,6 +786,7 @@ def alignment_a():
         case.at(lag[5] + 120_000 * step)
         case.read(ref.REG_STATUS, 2, 1, expect=(1, 1), note="channel 0 joined through the hold")
     case.read(ref.REG_STATUS, 0, 5, note="lock join and loss after the hold")
+    case.show(ref.REG_HIGH_WATER, 0, 9, "deskew_0_high_water_through_the_hold")
     case.read(ref.REG_HIGH_WATER, 0, 9, expect=(200, 248), note="deskew 0 high water through the hold")
     case.write(ref.REG_HIGH_WATER, 0)
     rejoin_check(case, lag[6] + 300_000)
