@@ -829,18 +829,21 @@ def alignment_a():
 
 
 def alignment_b():
-    case = Case("alignment_b", epochs=11, skew_ps=600_000, lagging=0, first_sequence=0x0FF0, traffic_ps=500_000,
+    case = Case("alignment_b", epochs=12, skew_ps=600_000, lagging=0, first_sequence=0x0FF0, traffic_ps=500_000,
                 seed=43)
     llids = [llid_of(i) for i in range(CONTEXTS)]
-    traffic = Traffic(case, llids, lengths=(64, 1000), max_envelope=80, density=0.3, split_blocks=80)
+
+    # full load on both channels around EPAM 9, for the hold after channel 0's bad EPAM 9
+    full_load(case, llids[-4:], (8, 800), (9, 520))
+    traffic = Traffic(case, llids[:-4], lengths=(64, 1000), max_envelope=80, density=0.3, split_blocks=80)
     traffic.run((0, 1), (3, 0), split_until=(2, 900))
     traffic.density = 1.0
     traffic.run((3, 0), (8, 0), split_until=(7, 900))
     traffic.density = 0.3
     traffic.run((8, 0), (9, 500), split_until=(9, 200))
     traffic.trim()
-    lead = [case.epam_ps(1, epoch) for epoch in range(11)]
-    lag = [case.epam_ps(0, epoch) for epoch in range(11)]
+    lead = [case.epam_ps(1, epoch) for epoch in range(12)]
+    lag = [case.epam_ps(0, epoch) for epoch in range(12)]
 
     case.at(lead[0] + 1_500_000)
     case.configure(llids)
@@ -859,7 +862,20 @@ def alignment_b():
     # cleared only once both have rejoined.
     case.write(ref.REG_HIGH_WATER, 0)
 
-    case.at(lead[10] + 200_000)
+    # EPAM hold of the leading channel, here channel 1
+    epam_fault(case, 0, 9, "crc")
+    case.at(lead[9] - 200_000)
+    case.write(ref.REG_HIGH_WATER, 0)
+    for step in range(9):
+        case.at(lag[9] + 120_000 * step)
+        case.read(ref.REG_STATUS, 3, 1, expect=(1, 1), note="channel 1 joined through the hold")
+    case.read(ref.REG_STATUS, 0, 5, note="lock join and loss after the hold")
+    case.show(ref.REG_HIGH_WATER, 16, 9, "deskew_1_high_water_through_the_hold")
+    case.read(ref.REG_HIGH_WATER, 16, 9, expect=(200, 248), note="deskew 1 high water through the hold")
+    case.write(ref.REG_HIGH_WATER, 0)
+    rejoin_check(case, lag[10] + 300_000)
+
+    case.at(lead[11] + 200_000)
     case.read(ref.REG_HIGH_WATER, 0, 9, slack=4, note="deskew 0 high water")
     case.read(ref.REG_HIGH_WATER, 16, 9, expect=(0, 248), note="deskew 1 high water")
     case.final_checks()
@@ -1379,13 +1395,13 @@ def backpressure():
 
 
 def resets():
-    case = Case("resets", epochs=24, skew_ps=200_000, lagging=1, first_sequence=0xC000, seed=89)
+    case = Case("resets", epochs=26, skew_ps=200_000, lagging=1, first_sequence=0xC000, seed=89)
     llids = [llid_of(i) for i in range(8)]
     case.configure(llids)
     traffic = Traffic(case, llids, lengths=(64, 500), max_envelope=60, density=0.3, split_blocks=30)
     traffic.run((0, 1), (16, 500), split_until=(16, 200))
     traffic.trim()
-    lead = [case.epam_ps(0, epoch) for epoch in range(24)]
+    lead = [case.epam_ps(0, epoch) for epoch in range(26)]
     length = 62_000
 
     # each reset alone in mid-traffic, then all three together
@@ -1438,13 +1454,21 @@ def resets():
     case.at(lead[21] + 300_000)
     case.read(ref.REG_STATUS, expect=(0x0C7, 0x0C7), note="channel 0 joined alone after CONTROL = 1")
 
-    case.at(lead[23] + 200_000)
+    # the last joined channel disabled
+    disabled += send(case, 0, 24, 300, llids[3], [200])
+    case.at(lead[22] + 1_200_000)
+    case.write(ref.REG_CONTROL, 0)
+    case.read(ref.REG_STATUS, expect=(0x0E7, 0x0E7), note="CONTROL = 0 pending with channel 0 joined alone")
+    case.at(lead[24] + 1_000_000)
+    case.read(ref.REG_STATUS, expect=(0x0C3, 0x0C3), note="CONTROL = 0 applied at EPAM A")
+
+    case.at(lead[25] + 200_000)
     case.final_checks()
     case.build(case.now_ps + 200_000)
     outcome = {item["frame"].ident: item for item in case.frames}
     for frame in alone + disabled:
         if (outcome[frame.ident]["status"] == "must") != (frame in alone):
-            raise ValueError("resets: frame %d of LLID %04x after CONTROL = 1 is %s" % (
+            raise ValueError("resets: frame %d of LLID %04x after a channel disable is %s" % (
                 frame.ident, frame.llid, outcome[frame.ident]["status"]))
     return case
 
