@@ -120,10 +120,9 @@ Counterexamples
 EPAM hold timed from the leave
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The 880-cycle hold must be timed from the moment the EPAM reached the joined
-channel's head, not from the other channel's leave. Timing it from the leave
-lets the hold add up with the wait for the lagging channel's progress. The
-model found a deskew overflow this way.
+The EPAM hold must not be timed from the other channel's leave. Timing it from
+the leave lets the hold add up with the wait for the lagging channel's
+progress. The model found a deskew overflow this way.
 
 - Both channels are joined, and channel 1 lags channel 0 by 2 quanta.
 - Channel 0's EPAM n reaches its head and waits for channel 1's progress.
@@ -135,16 +134,25 @@ At full size the wait for the lagging channel is about 844 cycles at 600 ns of
 skew, which fills about 234 entries. The hold then adds 244 entries, so 478
 entries meet a 256-entry buffer.
 
-Fix: the hold counts from the cycle in which EPAM M+1 became the head of a
-joined channel, including the time both channels were joined. It releases
-the EPAM alone only when the other channel is not joined. A lagging channel
-that rejoins still arrives within 844 of the 880 cycles.
+Fix: the hold counts from the write of EPAM M+1 into the joined channel's
+deskew buffer, so the time in which the EPAM waits for the lagging channel's
+progress while both are joined is part of the hold. It releases the EPAM
+alone only when the other channel is not joined. A lagging channel writes its
+EPAM at most 600 ns (938 cycles) after the leading one, within the 978 cycles.
 
-Testbench case: line-rate traffic on both channels, channel 1 lagging by
-600 ns, a bad EPAM CRC on channel 1. Expected: channel 0 stays joined, the
-deskew high-water mark of channel 0 stays below 256, no EPAM error on
-channel 0, and channel 1 rejoins at the next EPAM. Without the fix both
-channels leave.
+Up to release 2.1 the hold counted from the moment EPAM M+1 became the head.
+At full size the leading channel's EPAM reaches the head only when the lagging
+channel's progress has caught up, so the skew's 234 entries and the hold's 244.5
+still met in the buffer and overflowed it. The model times its hold from the
+write now, but with a hold of 3 quanta and 4 entries it passes with either
+count, so it does not catch that fault.
+
+Testbench case: every quantum of both channels in envelopes of four contexts,
+channel 1 lagging by 600 ns, a bad EPAM CRC on channel 1 (the alignment_a
+run). Expected: channel 0 stays joined, the deskew high-water mark of
+channel 0 stays within the 248-entry budget, no EPAM error on channel 0, and
+channel 1 rejoins at the next EPAM. With the count from the head, channel 0's
+buffer fills to 256 and both channels leave.
 
 Hold on the second EPAM of a pair
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
