@@ -233,4 +233,23 @@ module elastic_buffer
     !(core_running_q && $past(core_running_q)) || 4'(rd_ptr_q - $past(rd_ptr_q)) <= 4'd1
   );
 
+  // Pointer jumps only after the stop
+  // A pointer that goes back, or on by more than one, is taken for new entries unless the other
+  // side already sees this side stopped, so its flag must fall at an earlier edge. The checks
+  // stay on in reset and wait for known values, since a four-state run starts at X.
+  wr_jump_after_stop : assert property (
+    @(posedge rx_clk)
+    !$isunknown({$past(wr_gray_q), $past(rx_running_q)})
+    && 4'(gray_to_binary(wr_gray_q) - gray_to_binary($past(wr_gray_q))) > 4'd1
+    |-> !$past(rx_running_q)
+  );
+
+  // The read pointer also goes home one edge after the write side is seen stopped.
+  rd_jump_after_stop : assert property (
+    @(posedge core_clk)
+    !$isunknown({$past(rd_gray_q), $past(core_ready_q), $past(rx_running_sync)})
+    && 4'(gray_to_binary(rd_gray_q) - gray_to_binary($past(rd_gray_q))) > 4'd1
+    |-> !$past(core_ready_q) || !$past(rx_running_sync)
+  );
+
 endmodule
