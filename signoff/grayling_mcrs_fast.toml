@@ -67,6 +67,21 @@ to = ["u_core_rst_sync.chain", "u_rx0_rst_sync.chain", "u_rx1_rst_sync.chain"]
 modes = ["func"]
 reason = "each asynchronous reset is asserted at once and released through its own domain's synchronizer"
 
+# DIRECTED BENCH
+# Cases that the locked testbench cannot make: a stopped core clock, a request behind another
+# without waiting for its response, and a REVISION read held across each reset.
+[[extra_bench]]
+top = "grayling_mcrs_directed_tb"
+files = [
+  "tb/models/sram_activity_pkg.sv",
+  "tb/models/fakeram_256x128.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeram7_256x34.sv",
+  "tb/models/fakeram7_64x28.sv",
+  "tb/grayling_mcrs_directed_tb.sv",
+]
+plusargs = ["+test=slip_reset +traffic=epam", "+test=slip_reset +traffic=idle +seed=2", "+test=revision"]
+
 # OUTLINE
 # The die area goal is the grade's locked limit (the included file), derived from the
 # first routed layout at the frozen RTL: specification, section Die.
