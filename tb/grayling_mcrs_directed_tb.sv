@@ -73,8 +73,11 @@ module grayling_mcrs_directed_tb;
   localparam int          CONTROL = 'h001;
   localparam int          STATUS = 'h005;
   localparam int          FREE_BLOCKS = 'h006;
+  localparam int          HIGH_WATER = 'h007;
   localparam int          REVISION = 'h00E;
   localparam int          CTX_TAG = 'h100;
+  localparam int          CTX_CONTROL = 'h140;
+  localparam logic [15:0] FRAME_LLID = 16'h0200;
   localparam int          BLOCKS = 256;
   localparam int          ACCESS_TIMEOUT = 400;
   localparam int          EPAM_PERIOD = 1024;         // EPAM_PERIOD reset value
@@ -128,6 +131,9 @@ module grayling_mcrs_directed_tb;
     return {32'h0, check, sequence_number, 8'h9C};
   endfunction
 
+  logic [71:0] envelope_quanta [longint];    // channel 0, {ctrl, data} by quantum index
+  longint      rx_index [2] = '{0, 0};
+
   task automatic rx_channel(input int channel);
     longint index = 0;
     longint high = rx_period_fs[channel] / 2;
@@ -136,8 +142,12 @@ module grayling_mcrs_directed_tb;
     #(rx_phase_fs[channel] * 1.0fs);
     forever begin
       rx_clk[channel] = 1'b1;
+      rx_index[channel] = index;
       #(1150.0);
-      if (traffic == "epam" && index % EPAM_PERIOD == 0) begin
+      if (channel == 0 && envelope_quanta.exists(index)) begin
+        {rx_ctrl[channel], rx_data[channel]} = envelope_quanta[index];
+        envelope_quanta.delete(index);
+      end else if (traffic == "epam" && index % EPAM_PERIOD == 0) begin
         rx_data[channel] = epam_word(FIRST_SEQUENCE + 16'(index / EPAM_PERIOD));
         rx_ctrl[channel] = 8'h01;
       end else begin
@@ -148,6 +158,102 @@ module grayling_mcrs_directed_tb;
       rx_clk[channel] = 1'b0;
       #((rx_period_fs[channel] - high) * 1.0fs);
       index++;
+    end
+  endtask
+
+  // ENVELOPES
+  // One envelope on channel 0 holds whole frames, each opened by /S/ in lane 0 with preamble and
+  // SFD, and closed by /T/. Byte k of frame f is f * 37 + k.
+  function automatic logic [63:0] header_word(input logic [15:0] llid, input logic [15:0] position,
+                                              input logic [15:0] length);
+    logic [47:0] fields = {length, position, llid};
+    logic [7:0]  check = 8'h00;
+    for (int lane = 0; lane < 6; lane++) check = crc8(check, fields[8*lane +: 8]);
+    return {check, fields, 8'h5C};
+  endfunction
+
+  int expected_frame [$];                   // frame numbers in the order sent
+  int expected_length [$];
+
+  function automatic logic [7:0] frame_byte(input int frame, input int index);
+    return 8'(frame * 37 + index);
+  endfunction
+
+  task automatic send_envelope(input logic [15:0] llid, input int first_frame, input int lengths [$],
+                               output longint last_index);
+    logic [71:0] payload [$];
+    logic [63:0] data;
+    logic [7:0]  ctrl;
+    longint      start;
+    int          sent;
+    foreach (lengths[f]) begin
+      payload.push_back({8'h01, 8'hD5, {6{8'h55}}, 8'hFB});
+      sent = 0;
+      while (sent <= lengths[f]) begin
+        ctrl = 8'h00;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (sent + lane < lengths[f]) data[8*lane +: 8] = frame_byte(first_frame + f, sent + lane);
+          else if (sent + lane == lengths[f]) begin
+            data[8*lane +: 8] = 8'hFD;
+            ctrl[lane] = 1'b1;
+          end else begin
+            data[8*lane +: 8] = 8'h07;
+            ctrl[lane] = 1'b1;
+          end
+        end
+        payload.push_back({ctrl, data});
+        sent += 8;
+      end
+      expected_frame.push_back(first_frame + f);
+      expected_length.push_back(lengths[f]);
+    end
+
+    // Away from the EPAMs, and far enough ahead of the channel
+    start = rx_index[0] + 32;
+    while (start % EPAM_PERIOD < 16 || start % EPAM_PERIOD + payload.size() + 16 > EPAM_PERIOD) start++;
+    envelope_quanta[start] = {8'h01, header_word(llid, 16'(start % EPAM_PERIOD), 16'(payload.size()))};
+    foreach (payload[k]) envelope_quanta[start + 1 + k] = payload[k];
+    last_index = start + payload.size();
+  endtask
+
+  // OUTPUT STREAM
+  // out_ready follows stream_held at the next edge, so it never changes at an edge.
+  bit stream_held = 1'b0;
+  int frames_out = 0;
+  int bytes_in_frame = 0;
+  bit in_frame = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) in_frame = 1'b0;
+    else if (out_valid && out_ready) take_word();
+    out_ready <= !stream_held;
+  end
+
+  task automatic take_word();
+    int frame;
+    if (expected_frame.size() == 0) begin
+      fail("output word with no frame expected");
+      return;
+    end
+    frame = expected_frame[0];
+    if (out_start == in_frame) fail($sformatf("out_start %0d on frame %0d, word at byte %0d", out_start, frame,
+                                              bytes_in_frame));
+    if (!in_frame) bytes_in_frame = 0;
+    in_frame = !out_end;
+    if (out_llid != FRAME_LLID || out_error) fail($sformatf("frame %0d leaves with LLID %04h, error %0d", frame,
+                                                            out_llid, out_error));
+    for (int k = 0; k < int'(out_bytes) && k < 16; k++) begin
+      if (out_data[8*k +: 8] != frame_byte(frame, bytes_in_frame + k))
+        fail($sformatf("frame %0d byte %0d is %02h, expected %02h", frame, bytes_in_frame + k, out_data[8*k +: 8],
+                       frame_byte(frame, bytes_in_frame + k)));
+    end
+    bytes_in_frame += int'(out_bytes);
+    if (out_end) begin
+      if (bytes_in_frame != expected_length[0])
+        fail($sformatf("frame %0d leaves with %0d bytes, sent %0d", frame, bytes_in_frame, expected_length[0]));
+      void'(expected_frame.pop_front());
+      void'(expected_length.pop_front());
+      frames_out++;
     end
   endtask
 
@@ -248,6 +354,16 @@ module grayling_mcrs_directed_tb;
     collect(data);
   endtask
 
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_value(STATUS, name, data);
+      if ((data & mask) == value) return;
+      #(250000.0);
+    end
+    fail($sformatf("%s: STATUS reads %03h, expected %03h in bits %03h within 10 us", name, data, value, mask));
+  endtask
+
   // RESETS
   // A read is queued while the reset is low, so after a core reset it is on cfg_in from the
   // first cycle after the release.
@@ -330,6 +446,10 @@ module grayling_mcrs_directed_tb;
   // would show in the answer to the second.
   task automatic revision();
     logic [31:0] data;
+    logic [31:0] free_blocks;
+    logic [31:0] high_water;
+    longint      last_index;
+    int          neighbour;
     logic [15:0] tag_value = 16'h0100;
     reset_with_read("all", 100000);
     reset_with_read("rx0", RESET_PS);
@@ -371,6 +491,61 @@ module grayling_mcrs_directed_tb;
     read_register(CTX_TAG + 14, 32'(tag_value), "CTX_TAG 14 after REVISION");
     collect(data);
 
+    // FRAMES IN FLIGHT
+    // Context 0 and both channels are enabled while no channel is joined, so each change
+    // applies at once. out_ready stays low, so the two frames keep their blocks.
+    write_register(CTX_TAG, 32'(FRAME_LLID), 0, "CTX_TAG 0 written");
+    write_register(CTX_CONTROL, 32'h1, 0, "context 0 enabled");
+    collect(data);
+    wait_status(32'h020, 32'h000, "context 0 enable applied");
+    write_register(CONTROL, 32'h3, 0, "both channels enabled");
+    collect(data);
+    wait_status(32'h00F, 32'h00F, "both channels locked and joined");
+    stream_held = 1'b1;
+    send_envelope(FRAME_LLID, 0, '{1000, 1000}, last_index);
+    wait (rx_index[0] > last_index + 8);
+    #(1000000.0);
+    read_value(FREE_BLOCKS, "FREE_BLOCKS in flight", free_blocks);
+    $display("FREE_BLOCKS with the frames held: %0d", free_blocks);
+    if (free_blocks >= BLOCKS || frames_out != 0)
+      fail($sformatf("FREE_BLOCKS reads %0d with %0d frames out, so no frame is held", free_blocks, frames_out));
+    read_register(REVISION, REVISION_VALUE, "REVISION in flight");
+    collect(data);
+    read_register(REVISION, REVISION_VALUE, "REVISION ahead of FREE_BLOCKS in flight");
+    read_register(FREE_BLOCKS, free_blocks, "FREE_BLOCKS after REVISION in flight");
+    collect(data);
+    read_register(FREE_BLOCKS, free_blocks, "FREE_BLOCKS ahead of REVISION in flight");
+    read_register(REVISION, REVISION_VALUE, "REVISION after FREE_BLOCKS in flight");
+    collect(data);
+
+    // Frames out, blocks back
+    stream_held = 1'b0;
+    #(2000000.0);
+    if (frames_out != 2 || expected_frame.size() != 0) fail($sformatf("%0d of 2 frames delivered", frames_out));
+    read_register(FREE_BLOCKS, BLOCKS, "FREE_BLOCKS after the frames");
+    read_register(REVISION, REVISION_VALUE, "REVISION after the frames");
+    collect(data);
+
+    // REVISION writes with a high-water mark to lose
+    read_value(HIGH_WATER, "DESKEW_HIGH_WATER after the frames", high_water);
+    $display("DESKEW_HIGH_WATER after the frames: %08h", high_water);
+    if (high_water[8:0] == 0) fail("deskew 0 high water reads 0 after the frames");
+    write_register(REVISION, 32'hFFFFFFFF, 0, "REVISION written with ones");
+    write_register(REVISION, 32'h00000000, 0, "REVISION written with zeros");
+    read_register(HIGH_WATER, high_water, "DESKEW_HIGH_WATER after REVISION writes");
+    read_register(CONTROL, 32'h3, "CONTROL after REVISION writes");
+    read_register(REVISION, REVISION_VALUE, "REVISION after its writes");
+    collect(data);
+
+    // Single-bit neighbours
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      neighbour = REVISION ^ (1 << bit_index);
+      if (neighbour == FREE_BLOCKS) read_register(neighbour, BLOCKS, "FREE_BLOCKS as a neighbour");
+      else if (neighbour == CTX_TAG + 14) read_register(neighbour, 32'(tag_value), "CTX_TAG 14 as a neighbour");
+      else probe_register(neighbour, 2, $sformatf("neighbour %03h", neighbour));
+    end
+    collect(data);
+
     // Core reset last, and ID still answers after it
     reset_with_read("core", RESET_PS);
     read_register(ID, ID_VALUE, "ID after the core reset");
@@ -382,13 +557,15 @@ module grayling_mcrs_directed_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "revision";
     void'($value$plusargs("traffic=%s", traffic));
+    if (test_name == "revision") traffic = "epam";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     rx_phase_fs[0] = longint'($urandom_range(2559)) * 1000;
     rx_phase_fs[1] = longint'($urandom_range(2559)) * 1000;
     $display("run %s: traffic %s, rx phases %0d and %0d ps", test_name, traffic, rx_phase_fs[0] / 1000,
              rx_phase_fs[1] / 1000);
-    if (epam_word(16'h0007) != 64'h000000006B00079C) fail("EPAM CRC-8 does not match the specification's example");
+    if (epam_word(16'h0007) != 64'h000000006B00079C || header_word(16'h1234, 16'h0100, 16'h0020) != 64'h320020010012345C)
+      fail("CRC-8 does not match the specification's examples");
 
     fork
       rx_channel(0);
