@@ -10,8 +10,9 @@ SYNTH_EFFORT ?= medium
 # rows and sites. Cells grow by CORE_GROWTH from the scan netlist to the routed layout,
 # and taps take TAP_SHARE of the core, both measured on the routed layout (see the
 # specification, section Die). Release 2.0's figures come from its first routed layout
-# at the frozen RTL, and give 556 rows.
-CORE_UTILIZATION ?= 61.5
+# at the frozen RTL. Release 2.2's repairs add 64 flops, which at 61.5% round up to 557
+# rows and a die above the goal, so the target is 61.6%, which keeps 556 rows.
+CORE_UTILIZATION ?= 61.6
 CORE_GROWTH ?= 1.091
 TAP_SHARE ?= 0.0039
 CORE_MARGIN ?= 2.16
