@@ -115,7 +115,8 @@ dict for {chain flops} $chains {
   }
 
   # The scan output keeps its port buffer, which now takes the new last flop. Repair can
-  # have put inverter pairs between the old last flop and that buffer; they drop out.
+  # have put inverter pairs between the old last flop and that buffer, clock inverters
+  # (CKINVDC) among them; they drop out.
   set net [$port getNet]
   set inversions 0
   set port_buffer ""
@@ -124,7 +125,7 @@ dict for {chain flops} $chains {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(?:CK)?(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
       error "chain $chain: scan_out\[$chain\] is not driven from its last flop"
     }
     if {$kind eq "INV"} { incr inversions }
