@@ -7,7 +7,8 @@ could be worked through by hand. The fixes are part of the Grayling-MCRS
 specification, and every row names the testbench run, Murphi model or flow
 check that covers it. A second review of the revised plan added four cases,
 listed after the first fifteen. Release 1.0's layout and the plans of releases 1.1
-to 2.1 were reviewed later, and their findings follow.
+to 2.1 were reviewed later, and their findings follow, with the faults found in
+release 2.1 and repaired in release 2.2.
 
 
 Review of the plan
@@ -647,7 +648,7 @@ to 51. Row 52 was found by equivalence on the first ECO layout.
      - Serious
      - The spare flop registers the decode of the held request_address_q at
        the end of the lookup stage, for the commit stage (release 2.1).
-     - config run (back-to-back pairs, both orders)
+     - directed bench, run revision (back-to-back pairs, both orders)
    * - 50
      - The whole-address compare does not fit the lookup stage in x1 spare
        gates some 30 um apart, and driving every value bit from a tie-fed
@@ -686,3 +687,72 @@ root mux; rerouting a tapped net whole would move its upper wires, so tapped net
 their wiring and gain a branch; the kit's flops have only QN, so a tapped register
 output is a scan hop whose shift hold at FF was checked again (``make METAL=1
 revision-slack``).
+
+
+Faults found in release 2.1
+---------------------------
+
+Each fault below is reached with legal input at the ports and breaks a rule of the
+requirements, the specification or the interface document. Release 2.2 repairs them
+at their causes and is laid out anew (run record Release 2.2). Each test was seen
+failing on release 2.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 53
+     - Both channels joined, CONTROL = 0: the parser switches its view at EPAM
+       A and then writes EPAM A under the new view, so a disabled channel never
+       carries EPAM A, the merger never applies the change and every later
+       CONTROL write is busy (STATUS 0x0EF). CONTROL = 1 and an rx0 reset
+       stops all frames (0x0FB).
+     - Critical
+     - EPAM A is written under the view held before the switch.
+     - config run (CONTROL = 0 at EPAM A); resets run (CONTROL = 1 with an rx0
+       reset, then CONTROL = 0)
+   * - 54
+     - Full load, skew 30 ns to 600 ns, a bad EPAM on the lagging channel: the
+       hold counted from the head adds 978 cycles to the skew's entries, the
+       leading deskew buffer reaches 256 and both channels leave.
+     - Serious
+     - The hold and the lone join count from the EPAM's write into the deskew
+       buffer; the hold and the budget are derived again.
+     - alignment_a and alignment_b runs (joined through the hold, high water
+       at most 248); planted faults hold_under_skew and hold_over_budget
+   * - 55
+     - A reset asserted asynchronously clears an elastic buffer's pointer one
+       edge before its running flag; the core side reads two to four entries
+       again (a stale EPAM counted as an EPAM error).
+     - Serious
+     - A reset clears only the run flags, and each pointer returns to zero an
+       edge later, as at a stop; the same on the core side under core_rst_n.
+     - assertions wr_jump_after_stop and rd_jump_after_stop in every run
+       (resets run on release 2.1: 36 failures)
+   * - 56
+     - A write of CONTROL or a CTX_CONTROL with the value already requested
+       makes a change pending, which discards a rejoining channel's waiting
+       EPAM and costs an EPAM period of frames.
+     - Moderate
+     - A write that leaves the requested value as it is starts no change.
+     - alignment_a run (CONTROL = 3 and CTX_CONTROL[17] = 1 after rx resets)
+   * - 57
+     - A frame poisoned by a loss that holds no block waits for its context's
+       disable and is then counted in DROPPED_OTHER, because the counter is
+       chosen by the enable when the poison is applied.
+     - Minor
+     - Each poison mark keeps its first cause.
+     - cases run (6-byte frame, header error, then the disable)
+   * - 58
+     - core_rst_n alone leaves STATUS bits 8 and 9 set from a slip before the
+       reset.
+     - Minor
+     - The write side clears its slip flag while it sees the core side in
+       reset.
+     - directed bench, run slip_reset (core_clk held low 100 ns, then
+       core_rst_n)

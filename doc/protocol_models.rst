@@ -140,12 +140,11 @@ progress while both are joined is part of the hold. It releases the EPAM
 alone only when the other channel is not joined. A lagging channel writes its
 EPAM at most 600 ns (938 cycles) after the leading one, within the 978 cycles.
 
-Up to release 2.1 the hold counted from the moment EPAM M+1 became the head.
-At full size the leading channel's EPAM reaches the head only when the lagging
-channel's progress has caught up, so the skew's 234 entries and the hold's 244.5
-still met in the buffer and overflowed it. The model times its hold from the
-write now, but with a hold of 3 quanta and 4 entries it passes with either
-count, so it does not catch that fault.
+Counted from the head instead, the hold would still overflow at full size,
+because the leading channel's EPAM reaches the head only when the lagging
+channel's progress has caught up, and the skew's 234 entries and the hold's
+244.5 meet in the buffer. With a hold of 3 quanta and 4 entries the model
+passes with either count, so the alignment runs cover that case.
 
 Testbench case: every quantum of both channels in envelopes of four contexts,
 channel 1 lagging by 600 ns, a bad EPAM CRC on channel 1 (the alignment_a
@@ -169,7 +168,7 @@ Fix: only an EPAM with sequence M+1 is held. An EPAM with sequence M is the
 second of a pair and goes at once. The specification now says so. This
 window is one or two cycles wide, so the case belongs in the merger's unit
 testbench: force a leave of channel 0 in the cycle after its EPAM passes and
-check that channel 1's EPAM passes without waiting 880 cycles.
+check that channel 1's EPAM passes without waiting 978 cycles.
 
 Reclaim queue of CONTEXTS entries overflows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
