@@ -1395,13 +1395,13 @@ def backpressure():
 
 
 def resets():
-    case = Case("resets", epochs=26, skew_ps=200_000, lagging=1, first_sequence=0xC000, seed=89)
+    case = Case("resets", epochs=29, skew_ps=200_000, lagging=1, first_sequence=0xC000, seed=89)
     llids = [llid_of(i) for i in range(8)]
     case.configure(llids)
     traffic = Traffic(case, llids, lengths=(64, 500), max_envelope=60, density=0.3, split_blocks=30)
     traffic.run((0, 1), (16, 500), split_until=(16, 200))
     traffic.trim()
-    lead = [case.epam_ps(0, epoch) for epoch in range(26)]
+    lead = [case.epam_ps(0, epoch) for epoch in range(29)]
     length = 62_000
 
     # each reset alone in mid-traffic, then all three together
@@ -1439,30 +1439,59 @@ def resets():
         case.configure(llids)
     rejoin_check(case, lead[16] + 200_000)
 
+    # lone join with both channels enabled
+    # Both channels leave by their resets, and one rx clock then stops across its channel's next
+    # EPAM. The other channel writes only idles after its own EPAM, so the join is timed from that
+    # write alone. The two reads, one request apart, come just before and just after 978 cycles.
+    join_ps = ref.JOIN_WAIT * ref.CORE_PERIOD_FS // 1000
+
+    def lone_join(channel, epoch):
+        locked = 1 << channel
+        written_ps = case.epam_ps(channel, epoch)
+        case.at(written_ps + join_ps - 7_000)
+        case.read(ref.REG_STATUS, 0, 5, expect=(locked | 16, locked | 16),
+                  note="channel %d not yet joined alone" % channel)
+        case.at(written_ps + join_ps + 18_000)
+        case.read(ref.REG_STATUS, 0, 5, expect=(locked | 4 << channel | 16, locked | 4 << channel | 16),
+                  note="channel %d joined alone" % channel)
+
+    case.at(lead[17] + 300_000)
+    case.reset("rx0", length)
+    case.reset("rx1", length)
+    stop = edge_of(case, 0, 17, 300)
+    case.run.stops.append((0, stop, edge_of(case, 0, 18, 600) - stop))
+    lone_join(1, 18)
+    case.at(lead[18] + 1_700_000)
+    case.reset("rx1", length)
+    stop = edge_of(case, 1, 18, 750)
+    case.run.stops.append((1, stop, edge_of(case, 1, 19, 700) - stop))
+    lone_join(0, 19)
+    rejoin_check(case, lead[20] + 1_000_000)
+
     # channel 1 disabled while channel 0 is out
     # Channel 1 still writes EPAM A under its old view, so the merger applies the change there.
     # Channel 1 then leaves, and channel 0, the only enabled channel, joins alone at its next EPAM.
-    case.at(lead[18] + 500_000)
+    case.at(lead[21] + 500_000)
     case.write(ref.REG_CONTROL, 1)
-    case.at(lead[18] + 800_000)
+    case.at(lead[21] + 800_000)
     case.reset("rx0", length)
-    case.at(lead[19] + 1_000_000)
+    case.at(lead[22] + 1_000_000)
     case.read(ref.REG_STATUS, 0, 8, note="channel 0 out with CONTROL = 1 pending")
-    alone = send(case, 0, 21, 400, llids[0], [300])
-    alone += send(case, 0, 22, 100, llids[1], [300, 200])
-    disabled = send(case, 1, 21, 400, llids[2], [200])
-    case.at(lead[21] + 300_000)
+    alone = send(case, 0, 24, 400, llids[0], [300])
+    alone += send(case, 0, 25, 100, llids[1], [300, 200])
+    disabled = send(case, 1, 24, 400, llids[2], [200])
+    case.at(lead[24] + 300_000)
     case.read(ref.REG_STATUS, expect=(0x0C7, 0x0C7), note="channel 0 joined alone after CONTROL = 1")
 
     # the last joined channel disabled
-    disabled += send(case, 0, 24, 300, llids[3], [200])
-    case.at(lead[22] + 1_200_000)
+    disabled += send(case, 0, 27, 300, llids[3], [200])
+    case.at(lead[25] + 1_200_000)
     case.write(ref.REG_CONTROL, 0)
     case.read(ref.REG_STATUS, expect=(0x0E7, 0x0E7), note="CONTROL = 0 pending with channel 0 joined alone")
-    case.at(lead[24] + 1_000_000)
+    case.at(lead[27] + 1_000_000)
     case.read(ref.REG_STATUS, expect=(0x0C3, 0x0C3), note="CONTROL = 0 applied at EPAM A")
 
-    case.at(lead[25] + 200_000)
+    case.at(lead[28] + 200_000)
     case.final_checks()
     case.build(case.now_ps + 200_000)
     outcome = {item["frame"].ident: item for item in case.frames}
