@@ -8,14 +8,13 @@ chip needs to place, connect, clock, reset and test it. The function and the
 port behaviour are in the Grayling-MCRS specification and the Grayling-MCRS
 interface document.
 
-These notes describe release 2.0 and its metal change, release 2.1 (section Release
-2.1). Release 2.0 is the release 1.2 function laid out anew for a core clock of
-1562.5 MHz (640 ps): RTL frozen at commit 577f504, and the closure layout of commit
-19787a9, routed, filled and judged by the whole sign-off run of a clean-clone ``make
-signoff`` (the README gives its verdict and commit). Pins and their order are those
-of release 1.2, and so is the register map but for REVISION, which release 2.1 adds. Each figure names the layout and
-the run that gave it, and the figures of releases 1.1 and 1.2 stay in those releases'
-commits.
+These notes describe release 2.2 (section Release 2.2), a new layout for a core
+clock of 1562.5 MHz (640 ps) of the release 2.0 function with the REVISION register
+of release 2.1 and six repairs. It is routed, filled and judged by the whole sign-off
+run of a clean-clone ``make signoff`` (the README gives its verdict and commit). Pins,
+their order, the die and the register map are those of release 2.1. Each figure names
+the layout and the run that gave it, and the figures of earlier releases stay in
+those releases' commits.
 
 The layout is correct for a core clock of 1562.5 MHz only. The EPAM hold and the
 stop timeout are counted in core cycles derived from that period (Grayling-MCRS
@@ -26,24 +25,31 @@ buffer, which overflows, drops both channels and poisons the frames in progress.
 a faster clock the hold falls below the 600 ns of skew and a lagging channel never
 joins. The release 1.2 layout (commit 4c464f2) remains the block for 1406.25 MHz.
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 is release 2.0 with a read-only REVISION register at 0x00E, made in
-metal on the release 2.0 layout with its spare cells. It reads 0x00000201: base-layer
-revision 2 in bits 15:8 and metal revision 1 in bits 7:0 (Grayling-MCRS interface,
-section Registers, which also gives software its two reads to tell the releases
-apart). A write to it is answered ok and changes nothing.
+Release 2.2 replaces releases 2.0 and 2.1 at the same pins, die (304.56 um by 154.44
+um), pin order, layers and supply pins; only the pins' abstract and the timing views
+come from the new layout. REVISION reads 0x00000300: base-layer revision 3 in bits
+15:8 and metal revision 0 in bits 7:0 (Grayling-MCRS interface, section Registers,
+which also gives software its reads to tell the releases apart). The repairs change
+what the ports show in these cases, each now as the interface document and the
+specification give it:
 
-For the chip nothing changes at the block's edge: the same 393 signal pins in the
-same places, the same LEF (``make METAL=1 views`` compares it with release 2.0's,
-byte for byte), the same outline, clock trees, power grid, cells, fill and taps. Only
-the wiring of M1 to M4 and the vias V1 to V3 change, and M5 and V4 at two places
-(one VIA45 added, and a 0.67 um M5 jog with its two VIA45s removed; Grayling-MCRS
-specification, section Metal changes), so the masks of release 2.1 are release 2.0's
-but for M1 to M5 and V1 to V4. The timing
-views and SPEF of release 2.1 replace release 2.0's; the figures of this release
-are in the README and the run record Release 2.1 metal ECO.
+- CONTROL = 0 (or any change that disables every joined channel) applies at EPAM A.
+  Before, it stayed pending and every later CONTROL write was answered busy.
+- A bad EPAM on the lagging channel under full load no longer drops the leading
+  channel, whose EPAM hold now counts from the EPAM's write.
+- An rx or core reset never makes the other side of an elastic buffer read entries
+  twice, which could count EPAM or header errors that the line did not send.
+- A write of the value already requested to CONTROL or a CTX_CONTROL makes no change
+  pending, so a driver's read-modify-write costs a rejoining channel nothing.
+- A frame poisoned by a loss and dropped later by its context's disable counts in
+  DROPPED_LOSS.
+- core_rst_n clears STATUS bits 8 and 9 (elastic-buffer slips).
+
+Releases 2.0 and 2.1 remain signed off at their commits (8a507b2 and 3e8f1ff) with
+these faults; the README's release table says how each is rebuilt.
 
 Release 2.0 against release 1.2
 -------------------------------
@@ -112,12 +118,12 @@ The order follows the PCS's pin order for the channels and the bridge's for
 the stream and configuration, so the chip's routes to them need not cross.
 Each group is spread evenly over its stretch, given as a share of the die width
 from the west end. The table under Pin coordinates gives every pin's place.
-Release 2.0 keeps the pins' order and side. Its layout is new, so the pins'
-coordinates are those of its own die, 304.56 um by 154.44 um (release 1.2: 302.94 um
-by 153.63 um). The 393 signal pins stand on M5 from x = 3.036 um to 301.500 um, and
-the supply pins are VDD (17 shapes) and VSS (18 shapes) on M9, from the abstract LEF
-of the layout of commit 19787a9; ``make check-views`` found the pin table below to
-match it.
+Release 2.2 keeps release 2.0's die, 304.56 um by 154.44 um, and its pins' order,
+side and coordinates (release 1.2: 302.94 um by 153.63 um). The 393 signal pins stand
+on M5 from x = 3.036 um to 301.500 um, and the supply pins are VDD (17 shapes) and VSS
+(18 shapes) on M9, from the abstract LEF of the release 2.2 layout; ``make
+check-views`` found the pin table below to match it, and the table's rows are those
+of release 2.0.
 
 Port timing
 -----------
@@ -129,8 +135,8 @@ at chip level need buffering next to the pins.
 
 The table gives the slack that each port group leaves inside its budget in
 functional mode, with setup at SS and hold at FF, each timed with the hand-off
-constraints of its corner, from ``make port-timing`` on the release 2.0 layout of
-commit 19787a9. The budgets are the absolute ones of the 1406.25 MHz grade, so a
+constraints of its corner, from ``make port-timing`` on the release 2.2 layout
+(commit f5112a7). The budgets are the absolute ones of the 1406.25 MHz grade, so a
 port register has 640 ps less the external delay.
 
 .. list-table::
@@ -139,31 +145,31 @@ port register has 640 ps less the external delay.
    * - Ports
      - Setup slack, SS (ps)
      - Hold slack, FF (ps)
-     - Release 1.2 at 711.1 ps, setup and hold (ps)
+     - Release 2.0, setup and hold (ps)
    * - rxN_data, rxN_ctrl, rxN_uncorr
-     - +1,275.4
-     - +193.9
-     - +1,303.7, +183.7
+     - +1,302.4
+     - +196.0
+     - +1,275.4, +193.9
    * - core_rst_n, rxN_rst_n
-     - +468.9
+     - +315.6
      - not timed (asynchronous assertion)
-     - +423.2
+     - +468.9
    * - out_ready
-     - +55.5
-     - +30.7
-     - +45.6, +28.7
+     - +45.9
+     - +29.5
+     - +55.5, +30.7
    * - out_valid, out_data, out_start, out_end, out_bytes, out_error, out_llid
-     - +98.9
+     - +90.7
      - +57.1
-     - +80.1, +74.7
+     - +98.9, +57.1
    * - cfg_in_valid, cfg_in_data, cfg_out_ready
-     - +50.8
-     - +19.7
-     - +67.4, +19.8
+     - +47.3
+     - +19.5
+     - +50.8, +19.7
    * - cfg_in_ready, cfg_out_valid, cfg_out_data
-     - +103.0
-     - +71.1
-     - +107.9, +88.2
+     - +115.8
+     - +66.8
+     - +103.0, +71.1
 
 The channel inputs' setup slack exceeds their internal budget because rxN_clk
 reaches the input registers later than the data does. out_ready drives only the
@@ -176,7 +182,7 @@ Pin coordinates
 .. BEGIN PIN TABLE, generated by scripts/pin_table.py from the abstract LEF; do not edit
 
 The table is generated by scripts/pin_table.py from the abstract LEF of the
-routed layout of commit 19787a9. The block is 304.560 um by 154.440 um, and x
+routed layout of commit f5112a7. The block is 304.560 um by 154.440 um, and x
 and y give the centre of each pin in micrometres from its lower left corner. The
 pins are listed by edge, and along each edge from its west or south end.
 
@@ -619,8 +625,8 @@ Clocks
      - Used in scan shift only, where it clocks all three trees through their
        root muxes as one domain under the same limits.
 
-The block's own trees were measured with ``make check-clocks`` on the release 2.0
-layout of commit 19787a9. Insertion is the latest arrival at a register or macro
+The block's own trees were measured with ``make check-clocks`` on the release 2.2
+layout (commit f5112a7). Insertion is the latest arrival at a register or macro
 clock pin, and skew is the latest minus the earliest arrival over the domain. The
 limits are 380 ps and 60 ps.
 
@@ -632,45 +638,43 @@ limits are 380 ps and 60 ps.
      - Corner
      - Insertion (ps)
      - Skew (ps)
-     - Release 1.2 insertion and skew (ps)
+     - Release 2.0 insertion and skew (ps)
    * - core_clk
      - func
      - SS
-     - 301.1
-     - 28.4
-     - 358.7, 26.7
+     - 306.8
+     - 34.9
+     - 301.1, 28.4
    * - rx0_clk
      - func
      - SS
-     - 141.3
-     - 3.3
-     - 183.0, 2.4
+     - 141.8
+     - 4.3
+     - 141.3, 3.3
    * - rx1_clk
      - func
      - SS
-     - 127.0
-     - 3.1
-     - 162.8, 2.7
+     - 127.3
+     - 2.8
+     - 127.0, 3.1
    * - scan_clk
      - shift
      - SS
-     - 306.4
-     - 28.4
-     - 368.8, 35.8
+     - 321.1
+     - 39.5
+     - 306.4, 28.4
    * - scan_clk
      - shift
      - FF
-     - 197.7
-     - 29.0
-     - 221.4, 29.3
+     - 205.6
+     - 36.6
+     - 197.7, 29.0
 
-Release 2.0 aims at 360 ps in every domain at SS, which leaves room for a metal-only
-ECO and for the chip's own tree, and meets it with 53.6 ps to spare at the worst,
+The trees aim at 360 ps in every domain at SS, which leaves room for a metal-only
+ECO and for the chip's own tree, and meet it with 38.9 ps to spare at the worst,
 scan_clk in shift. The cells that carry the clocks are SLVT, and the 14 SRAM clock
-pins are clocked with their neighbouring leaves' flops (281.1 to 292.3 ps at SS in
+pins are clocked with their neighbouring leaves' flops (285.8 to 295.1 ps at SS in
 func), neither early nor late (Grayling-MCRS specification, section Clock trees).
-The rx trees are 36 to 42 ps shorter than in release 1.2, which moves the channel
-inputs' hold at the pin the safe way.
 
 The three functional clocks are asynchronous to each other, and the block
 synchronizes every crossing inside itself. At chip level they form three
@@ -728,12 +732,11 @@ whole share, and the chip's grid must keep its own drop to the block's pins
 within whatever remains of the chip's budget. The 14 macros draw 31 mW in the
 analysis. The logic's power comes from the activity of the sustained workload.
 
-The whole sign-off run of the clean-clone make signoff of commit 8a507b2, on the
-release 2.0 layout of commit 19787a9, measured a static drop of 2.24% on VDD and 1.62% on VSS, worst at the descriptor macros on the east edge, with the
-block's M9 pin shapes of each rail (VDD 17, VSS 18) taken as ideal supplies. The
-block draws 126.2 mW in that run, on the sustained workload at TT with core_clk at
-640 ps (first pass 126.6 mW; release 1.2: 116.8 mW at 711.1 ps, 1.96% and 1.52%).
-Both figures are
+The whole sign-off run of the release 2.2 layout (commit f5112a7) measured a static
+drop of 2.24% on VDD and 1.62% on VSS, worst at the descriptor macros on the east
+edge, with the block's M9 pin shapes of each rail (VDD 17, VSS 18) taken as ideal
+supplies. The block draws 126.5 mW in that run, on the sustained workload at TT
+with core_clk at 640 ps (release 2.0: 126.2 mW, 2.24% and 1.62%). Both figures are
 estimates, because the SRAMs' power is the fixed figure above.
 
 
@@ -757,14 +760,14 @@ The block has eight scan chains, shifted by scan_clk at 100 MHz with the
 tester's inputs and strobes 2 ns from scan_clk at the block's registers.
 
 =====  ========  ==================  ==================  ==================
-Chain  Domain    Flops, release 2.0  scan_out, 2.0       Flops, release 1.2
+Chain  Domain    Flops, release 2.2  scan_out, 2.2       Flops, release 2.0
 =====  ========  ==================  ==================  ==================
-0      core_clk  3,430               direct              3,429
-1      core_clk  3,430               direct              3,506
-2      core_clk  3,430               direct              3,408
-3      core_clk  3,430               direct              3,409
-4      core_clk  3,430               direct              3,408
-5      core_clk  3,431               inverted            3,409
+0      core_clk  3,441               inverted            3,430
+1      core_clk  3,441               inverted            3,430
+2      core_clk  3,441               inverted            3,430
+3      core_clk  3,441               inverted            3,430
+4      core_clk  3,441               inverted            3,430
+5      core_clk  3,441               inverted            3,431
 6      rx0_clk   671                 inverted            671
 7      rx1_clk   671                 inverted            671
 =====  ========  ==================  ==================  ==================
@@ -772,11 +775,11 @@ Chain  Domain    Flops, release 2.0  scan_out, 2.0       Flops, release 1.2
 Chain k runs from scan_in[k] to scan_out[k]. The scan flops have only an
 inverted output, so each flop inverts, and a chain of an odd number of flops
 gives scan_in inverted at scan_out. The lengths and the inversion at each flop
-come from the stitched netlist of the release 2.0 layout (21,923 flops, commit
-19787a9), and its scan shift simulation (``make scan-shift``) passes through all
-eight chains. The chains are stitched by location after the first placement and
+come from the stitched netlist of the release 2.2 layout (21,988 flops,
+commit f5112a7), and its scan shift simulation (``make scan-shift``) passes through
+all eight chains. The chains are stitched by location after the first placement and
 again by clock leaf after the trees, so the flops of one leaf follow each other.
-Release 2.0 is a new layout, and the tester's patterns must be generated from its
+Release 2.2 is a new layout, and the tester's patterns must be generated from its
 netlist.
 
 Only shift mode is timed. Synchronizer flops and the 68 spare flops are not on
@@ -796,7 +799,7 @@ Spare cells
 -----------
 
 The core carries 68 spare-cell groups for metal-only ECOs, 748 cells in all, about
-1% of the routed logic cells (76,339 in release 2.0, by ``make check-outline``).
+1% of the routed logic cells (76,912 in release 2.2, by ``make check-outline``).
 Each group holds two NAND2x1, two NOR2x1, two INVx2, a BUFx2, an AO22x1 (which makes
 a 2:1 mux with one of the group's inverters, since the kit has no mux cell) and an
 SDFHx1, with a TIEHIx1 and a TIELOx1 that tie every input. The gates and tie cells
@@ -822,6 +825,9 @@ that reach as a ring around each group.
    * - Layout
      - Logic cells within 20 um of a group, least / median / most
      - Groups under 500
+   * - Release 2.2, commit f5112a7
+     - 1,974 / 3,689 / 5,813
+     - none
    * - Release 2.0, commit 19787a9
      - 2,174 / 3,785 / 5,687
      - none
@@ -835,12 +841,12 @@ group.
 Hand-off views
 --------------
 
-The release 2.0 views are built by ``make views`` into ``build/views``, and the
-command rewrites the pin table of these notes from its LEF. The views of releases
-1.1 and 1.2 are built in clean clones of their commits. The views' figures rest on
+The release 2.2 views are built by ``make views`` into ``build/views``, and the
+command rewrites the pin table of these notes from its LEF. The views of earlier
+releases are built in clean clones of their commits. The views' figures rest on
 typical-only SRAM models and are estimates where the SRAMs take part. The die is
 304.56 um by 154.44 um (47,036 um2, within the grade's goal of 47,100 um2), with the
-core 2.16 um inside it (``make check-outline`` on the layout of commit 19787a9, the
+core 2.16 um inside it (``make check-outline`` on the release 2.2 layout, the
 outline that the Grayling-MCRS specification, section Die, derives).
 
 ==========  ==================================================================
@@ -866,14 +872,14 @@ constraints do not name with a reason, except inputs whose every arc the mode's 
 analysis disables and outputs of combinational cells whose nets have no load. It compares the two Liberty views arc by arc: both must hold the
 same arcs, and each clock-to-output, clock insertion, minimum period and minimum
 pulse width of the FF view must be at most 0.75 of the SS view's. On the release
-2.0 layout the worst of its 804 arcs is 0.720, the minimum period of core_clk
-(423.5 ps at FF against 588.4 ps at SS); release 1.2's worst was 0.668.
+2.2 layout the worst of its 804 arcs is 0.737, the minimum period of core_clk
+(436.9 ps at FF against 593.0 ps at SS); release 2.0's worst was 0.720.
 On release 1.1 a FF view written in a session with both corners loaded took
 the SS minimum period of every clock (core_clk 681.8 ps where its own corner gives
 457.4) and failed it; its other arcs were its own corner's. The check holds the
 LEF's pins to the interface document and to the pin table above, and runs a
-chip-level trial. On release 2.0 every part passed: 76 unconstrained endpoints in
-func and 108 in shift, each named in the constraints, blocked by the mode's
+chip-level trial. On release 2.2 every part passed: 76 unconstrained endpoints in
+func and 109 in shift, each named in the constraints, blocked by the mode's
 constants, or an output of a combinational cell that drives nothing (one, a full
 adder's SN left unloaded by the optimizer's logic rebuilding), no slack differing
 between the hand-off and project constraints, and the trial routed all 393 signal
@@ -885,8 +891,8 @@ of the M5 obstruction that opens onto the edge and keeps 0.072 um, the M5 spacin
 a wide shape, on both sides and beyond the pin's end. Each M9 supply strap has a
 1.0 um channel on each side over the full height of the block, and nothing above M9 is
 obstructed. Where a block wire lies closer to a pin than that (in release 1.1 and
-1.2 a wire of cfg_out_data[22] ran 0.024 um west of cfg_out_data[2]; the release
-2.0 abstract was not searched for such cases beyond the trial), the notch stops at
+1.2 a wire of cfg_out_data[22] ran 0.024 um west of cfg_out_data[2]; the abstracts
+from release 2.0 on were not searched for such cases beyond the trial), the notch stops at
 the wire and the obstruction beside it
 carries DESIGNRULEWIDTH, which the top's router must honour. Inside a notch the top
 should keep to the pin's own footprint. The chip-level trial places the abstract as
@@ -896,7 +902,7 @@ spacing of the block's obstructions, or pin without access.
 
 The Gray-bus table, written by ``make check-gray``, goes with them and names the
 layout that it was timed on. It gives every Gray pointer's worst delay and bit
-spread at both corners against the limits of 500 ps and 150 ps. On the release 2.0
-layout (commit 19787a9) the worst delay is 157.7 ps and the largest spread 28.3 ps,
-both at SS on the read pointer of elastic buffer 1 (release 1.2: 162.3 ps and
-27.2 ps).
+spread at both corners against the limits of 500 ps and 150 ps. On the release 2.2
+layout the worst delay is 160.3 ps, on the write pointer of elastic buffer 1, and the
+largest spread 24.8 ps, on the write pointer of elastic buffer 0, both at SS
+(release 2.0: 157.7 ps and 28.3 ps).

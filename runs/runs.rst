@@ -261,3 +261,21 @@ the figures of the last whole sign-off run, written by ``signoff run --record``.
      - 0
      - 13,867, no cell added; 40 spares in use
      - ``release_2_1_metal.rst``
+   * - Release 2.2, first layout of the repaired RTL (commit 7303c81), 557 rows
+     - final stage; make check-outline failed (47,202 um2)
+     - +19.0
+     - 0
+     - +15.7
+     - not read
+     - 0
+     - 14,076
+     - ``release_2_2.rst``
+   * - Release 2.2 layout, 556 rows at 61.6% (commit f5112a7)
+     - detailed route and whole sign-off run
+     - +47.0 (sign-off +45.2)
+     - 0
+     - +15.8 (sign-off +10.6)
+     - 0 (84 gcell edges over adjusted capacity, each with free tracks)
+     - 0
+     - 14,009
+     - ``release_2_2.rst``
