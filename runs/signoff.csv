@@ -34,19 +34,19 @@ grayling_mcrs_eco,wire_length_um,771327
 grayling_mcrs_fast,bench_cycles,16006
 grayling_mcrs_fast,bench_goodput_pct,100
 grayling_mcrs_fast,bench_latency_ns,15.784
-grayling_mcrs_fast,cell_area_um2,13942.9
+grayling_mcrs_fast,cell_area_um2,14084.9
 grayling_mcrs_fast,core_area_um2,45072
 grayling_mcrs_fast,die_area_um2,47036.2
 grayling_mcrs_fast,excepted_endpoints,360
 grayling_mcrs_fast,exceptions,41
-grayling_mcrs_fast,hold_slack_ns,0.015116
+grayling_mcrs_fast,hold_slack_ns,0.010568
 grayling_mcrs_fast,max_delays_ns,0.5
 grayling_mcrs_fast,period_ns,0.64
-grayling_mcrs_fast,power_mw,126.191
-grayling_mcrs_fast,setup_slack_ns,0.05008
-grayling_mcrs_fast,synth_cells,66624
-grayling_mcrs_fast,timed_endpoints,91102
-grayling_mcrs_fast,wire_length_um,764502
+grayling_mcrs_fast,power_mw,126.484
+grayling_mcrs_fast,setup_slack_ns,0.045191
+grayling_mcrs_fast,synth_cells,67056
+grayling_mcrs_fast,timed_endpoints,91362
+grayling_mcrs_fast,wire_length_um,788938
 grayling_mcrs_metal,bench_cycles,16006
 grayling_mcrs_metal,bench_goodput_pct,100
 grayling_mcrs_metal,bench_latency_ns,15.784

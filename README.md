@@ -4,144 +4,116 @@ Grayling-MCRS is the downstream multi-channel reconciliation block of a 50G-EPON
 It takes the envelope quanta of two PCS channels, each on its own recovered clock,
 checks every envelope header, aligns the channels on their EPAMs and rebuilds the
 frames of each LLID in order, out on a 128-bit valid/ready stream. It is one flat
-level, `grayling_mcrs`, in ASAP7 with 14 SRAM macros. The tree is release 2.0, a
-speed grade at a core clock of 1562.5 MHz (640 ps). Release 2.1 adds a read-only
-REVISION register to it in metal only, as a scripted ECO on the release 2.0 layout
-built from the patches in `eco/`. Releases 1.0 to 1.2 run at 1406.25 MHz and are
-rebuilt from their own commits. The specification, interface, review table and
-integration notes are in `doc/`; the tool notes are in `tools/`.
+level, `grayling_mcrs`, in ASAP7 with 14 SRAM macros. The tree is release 2.2, a
+layout at a core clock of 1562.5 MHz (640 ps) of the release 2.0 function with the
+REVISION register of release 2.1 and six repairs. Earlier releases are rebuilt from
+their own commits. The specification, interface, review table and integration notes
+are in `doc/`; the tool notes are in `tools/`.
 
-![Release 2.1 layout, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, the 40 spare cells that release 2.1 uses in magenta, signal pins in red on the south edge](doc/layout_release_2_1.png)
+![Release 2.2 layout, routed: standard cells in green, SRAM macros outlined and named in blue, spare-cell groups in orange with a ring of 20 um showing each group's reach, signal pins in red on the south edge](doc/layout.png)
 
 ## Status
 
-**Release 2.1 is signed off at commit `3e8f1ff` and released (`signoff run signoff/grayling_mcrs_metal.toml --release`: SIGNOFF PASS, 31 passed).** It is release 2.0 with a read-only REVISION
-register at 0x00E that reads 0x00000201 (base-layer revision 2, metal revision 1;
-interface document, section Registers), made in metal only on the release 2.0
-layout: 40 spare cells in 10 groups rewired, no cell added, removed, moved or resized,
-fill and taps included, the LEF byte for byte release 2.0's. The masks that change
-are M1 to M4 and V1 to V3, and M5 and V4 at two places: one VIA45 added where a
-branch lands on an M5 wire, and a 0.67 um M5 jog with its two VIA45s gone with a
-reader that REVISION's value takes over (specification, section Metal changes). It is judged by
-`signoff/grayling_mcrs_metal.toml`, which includes the same locked limits, takes the
-patched copy's RTL, bench and netlist, and holds ports, pins, pin order, outline,
-base layers, clock tree and M5 to M9 with V4 to V8 to the release 2.0 layout, with the
-two nets named.
+**Release 2.2 is signed off at commit `f5112a7` (clean-clone `make signoff`: SIGNOFF PASS, 29 passed, every own check passing). It is released (`signoff run --release`: SIGNOFF PASS, 30 passed).** It is the release 2.0 function with release 2.1's
+REVISION register (reading 0x00000300) and six repairs of release 2.1, laid out anew
+at 640 ps on release 2.0's die, pins and flow, judged by
+`signoff/grayling_mcrs_fast.toml` against the locked limits of the 1562.5 MHz grade.
+The layout is that of commit `f5112a7` (556 rows, routed, filled, GDS and hand-off
+views); the commits after it change documents and records only. Figures that rest on
+the SRAMs' typical-only views (timing through them, power and IR drop) are estimates.
 
-`make signoff` in a clean clone of commit `3e8f1ff` (170 minutes, 7 of them held
-while another whole run finished on the machine) rebuilt release 2.0 from an empty
-build (final DEF `98414d58...`, the recorded SHA-256), passed every own check on it
-and gave SIGNOFF PASS, 29 passed, as before. It then built the metal ECO on that
-database (final DEF `313f7165...`, the same as the working build's), passed every own
-check on release 2.1 (the release 2.0 list with metal-report and revision-slack) and
-ran one whole `signoff run signoff/grayling_mcrs_metal.toml --record`, in func and
-shift at SS, TT and FF: **SIGNOFF PASS, 30 passed** (not applicable: antenna, rebuilt,
-levels, record), with frozen 17 of 17 (the two named nets excepted on M5 and V4),
-goals 5 of 5 (no cell added, removed or moved), faults 4 of 4 and gate-level 24 of 24.
-`signoff run signoff/grayling_mcrs_metal.toml --release` on the same build then gave
-**SIGNOFF PASS: 31 passed** (the record check 18 of 18 against `runs/signoff.csv`;
-32 minutes). Run record Release 2.1 metal ECO; figures in `runs/signoff.csv`.
-
-Release 2.1 figures beside release 2.0's are in the targets table below. Setup
-+45.0 ps (func SS, from the REVISION hit flop through the found flag into a counter;
-release 2.0 +50.1 ps), hold +14.9 ps (shift FF, rx0_data[1] into its input register,
-as in release 2.0, which had +15.1 ps); electrical 13 of 13, equivalence with the
-patched RTL proved (1,991 points), planted faults in the new logic 4 of 4, power
-126.2 mW and IR drop 2.24% (estimates, as for release 2.0). Run record Release 2.1
-metal ECO; the trial that placed the hit is in run record Release 2.1 trial on the
-release 2.0 layout.
-
-CI (`make ci`, run by `.ci/run`) now also applies the patch set, runs the patched
-copy's lock, design and bench checks, builds the metal ECO on the routed release 2.0
-database, proves it equal to the patched RTL with the project's equivalence job and
-runs the flow check and the metal report. Timed one by one in the working build,
-those steps add about 11 minutes to the 18 to 27 minutes of the release 2.0 part, so the whole
-may come close to its 30-minute aim; `.ci/run` was not run on this commit before it
-landed, and nothing of CI has been moved to `make signoff`.
-
-Hand-off views of release 2.1 from the ECO layout: GDS, LEF, Liberty for SS and for
-FF, the routed netlist, SPEF and the hand-off SDC for func and shift at SS and FF,
-built by `make METAL=1 views` into `build/metal/views`, which fails unless the LEF
-equals release 2.0's. The run record lists their sizes and SHA-256.
-
-**Release 2.0 is signed off at commit `8a507b2` and released (`signoff run --release`: SIGNOFF PASS, 30 passed).** It is the release 1.2 function, with its 63 contexts and register
-map, laid out anew for core_clk at 640 ps and judged by
-`signoff/grayling_mcrs_fast.toml` against the locked limits of the 1562.5 MHz grade,
-which now hold the die goal of 47,100 um2. **RTL freeze: commit `577f504`**, which
-closure kept: both misses of the first pass were physical. The layout is that of
-commit `19787a9` (556 rows, routed, filled, GDS and hand-off views); the commits
-after it change documents and records, or add release 2.1's patch set and ECO stage,
-which leave release 2.0's build as it was (the clean clone of `3e8f1ff` rebuilt it bit
-for bit), and the figures below come from that
-layout and the runs named, unless a row says otherwise. Figures that rest on the
-SRAMs' typical-only views (timing through them, power and IR drop) are estimates.
-
-`make signoff` in a clean clone of commit `8a507b2` (84 minutes) rebuilt the layout
+`make signoff` in a clean clone of commit `f5112a7` (38 minutes) built the layout
 from an empty build, ran every own check (all pass) and one whole `signoff run
 signoff/grayling_mcrs_fast.toml --record`, in func and shift at SS, TT and FF, which
 gave **SIGNOFF PASS: 29 passed** (not applicable: frozen, antenna, rebuilt, levels,
-record; the lock was compared, 3 of 3). Setup +50.1 ps (func, SS, cfg_in_data[31]
-into the register block), hold +15.1 ps (shift, FF, rx0_data[1] into its input
-register); bench 18 of 18, gate-level 24 of 24, planted faults 11 of 11, electrical
-13 of 13 (worst slew 217.4 ps against 320 ps), DRC, LVS, IR drop, power and the
-goals (die 47,036 um2 against 47,100). `signoff run signoff/grayling_mcrs_fast.toml --release` on the same build then gave **SIGNOFF PASS: 30 passed** (the record check 18 of 18 against `runs/signoff.csv`; 37 minutes). Run record Release 2.0
-closure; figures in `runs/signoff.csv`.
+record; the lock was compared, 3 of 3). `signoff run signoff/grayling_mcrs_fast.toml --release` on the same build then
+gave **SIGNOFF PASS: 30 passed** (the record check 18 of 18 against `runs/signoff.csv`;
+20 minutes).
 
-Hand-off views of release 2.0 from that layout: GDS, LEF, Liberty for SS and for FF
+Setup +45.2 ps (func SS, cfg_out_ready into the register block's input ready flag),
+hold +10.6 ps (shift FF, rx1_data[59] into its input register); bench 18 of 18,
+gate-level 24 of 24, coverage 99.43% of lines and 99.04% of branches, mutants 28 of
+30 and 19 of 20, planted faults 15 of 15 (duplicate LLIDs 6, cycle counts 4,
+decoding 1, REVISION 4), electrical 13 of 13 (worst slew 199.8 ps against 320 ps),
+DRC, LVS, IR drop 2.24% VDD and 1.62% VSS and power 126.5 mW (estimates), die 47,036
+um2 against the goal of 47,100. Own checks on the same build: every one passes
+(check-floorplan, check-flow, equiv with 1,991 points proved, scan-shift, reset-x,
+the Gray-bus table, check-clocks, check-slvt, check-outline, spare-reach, check-views
+with the chip-level pin trial, hold-buffers and port-timing). The working build
+gave the same layout, bit for bit (SHA-256 of the final DEF `9035265a...`), and its
+own whole run, begun before the last change to the resets case, gave SIGNOFF PASS,
+29 passed, with the same physical figures. Run record
+Release 2.2; figures in `runs/signoff.csv`.
+
+Hand-off views of release 2.2 from that layout: GDS, LEF, Liberty for SS and for FF
 (each written with its corner alone), the routed netlist, SPEF, and the hand-off SDC
-for func and shift at SS and at FF, built by `make views` into `build/views`. The
-run record Release 2.0 closure lists each file's size and SHA-256 from the clean
-clone; the working build wrote the same files, the GDS but for its date fields. The
-integration notes describe release 2.0 for the chip.
+for func and shift at SS and at FF, built by `make views` into `build/views`. The run
+record lists each file's size and SHA-256. The integration notes describe release 2.2
+for the chip; the pins, their order and coordinates, and the die are release 2.0's.
 
-Own checks on that layout, run by the same `make signoff` in the clean clone: every
-one passes (check-floorplan, check-flow with the designed-tree trace, equiv,
-scan-shift, reset-x, the Gray-bus table at both corners, check-clocks for every
-domain with scan_clk in shift, check-slvt, check-outline, spare-reach, check-views
-with the chip-level pin trial, hold-buffers and port-timing). The working build of
-commit `19787a9` gave the same layout, bit for bit (SHA-256 of the final DEF
-`98414d58...`), and the same own-check figures.
+CI (`make ci`, run by `.ci/run`) runs the lock, design, bench, coverage and mutants
+checks (the directed bench included), the flow to a routed GDS, equivalence, the
+floorplan and flow checks and `--early`. It no longer builds release 2.1's metal ECO.
+`.ci/run` was not run on the final commit before it landed.
 
-Closure (run record Release 2.0 closure) mended both misses of the first pass at
-their causes, in the flow rather than by an ECO on the first pass's database:
+Releases 2.1 (commit `3e8f1ff`, SIGNOFF PASS and released) and 2.0 (commit `8a507b2`,
+SIGNOFF PASS and released) stay signed off at their commits, with the six faults
+that release 2.2 repairs. Releases 1.0 to 1.2 stay signed off at 1406.25 MHz in
+their own commits. Their records are in `runs/`.
 
-- **Scan-enable slew** (357.3 ps against 320 ps): the tree stage's repair, which at
-  high effort sizes all cells for slack and area, had rebuilt a branch of the
-  scan-enable tree for area, because the functional constraints hold it constant and
-  the flow's timer gives a constant net no slew. The placement stage now builds the
-  scan_en and scan_mode trees complete after timing-driven placement and keeps them,
-  and the clock trees, out of every later repair; the electrical repair runs with the
-  test ports free; and `make check-flow` fails on any cell on those trees that their
-  builders did not make (seen failing on the first pass's layout: 1,238 cells).
-- **Clock insertion** (scan_clk 392.3 ps in shift against 380 ps): split into 101.0 ps
-  from the scan_clk pin to the core mux, 245.5 ps of core tree and 45.8 ps of SRAM
-  hook-up. SLVT for the cells that carry the clocks, BUFx12f at the 25 fF SRAM clock
-  pins and one trunk stage for scan_clk took the worst domain to 306.4 ps at SS,
-  inside the 360 ps aim that leaves room for an ECO and the chip's tree.
+### What release 2.2 changes, and why
 
-`.ci/run` passed in a clean clone of commit `8a507b2` with an empty HOME in 26
-minutes 45 seconds, inside its 30-minute aim on the new outline (lock 3 of 3, design
-14 of 14, bench 18 of 18, coverage, mutants, the flow to a routed GDS, equivalence,
-the floorplan and flow checks, `--early` 5 passed). Its routed DEF is bit for bit the
-one that the whole run judged.
+Release 2.1 (commit `3e8f1ff`) had six faults, each reached with legal input at the
+ports (design review rows 53 to 58). Release 2.2 repairs them in the RTL and is laid
+out anew. Run record Release 2.2 gives the trial, the repairs and the tests.
 
-Earlier releases stay signed off at 1406.25 MHz in their own commits: release 1.2 at
-`4c464f2` (SIGNOFF PASS, 29 passed; `--release` 30 passed), release 1.1 at `54d45e7`
-(SIGNOFF PASS, 27 passed; `--release` 28 passed) and release 1.0 at `99903a5`. Their
-records are in `runs/` (Release 1.2 ECO, Release 1.1 sign-off, Release sign-off).
+- **Staged disable**: EPAM A is written under the parser's view before the switch, so
+  CONTROL = 0 with both channels joined applies at EPAM A instead of pending forever.
+- **EPAM hold**: the hold and the lone join count 978 core cycles from the EPAM's
+  write into the deskew buffer, not from the head, so a bad EPAM on the lagging
+  channel under full load no longer overflows the leading buffer (specification,
+  sections Ordering, joining and leaving, and Sizes and margins).
+- **Elastic-buffer resets**: a reset clears only a side's run flags and each pointer
+  returns to zero an edge later, so the other side never reads an entry twice.
+- **Unchanged writes** of CONTROL or a CTX_CONTROL make no change pending.
+- **Drop cause**: a poison mark keeps its first cause, so a frame poisoned by a loss
+  and dropped later by a disable counts in DROPPED_LOSS.
+- **Slip flags** clear with core_rst_n alone.
+- **REVISION** reads 0x00000300 (base-layer revision 3, metal revision 0). The
+  register, its bench checks and its four planted faults are in the tree, no longer a
+  patch set.
+- **New layout, not an ECO**: the repairs add 64 flops, 63 of them beside the
+  merger's context vectors and read in the next cycle, which no spare flop of the
+  release 2.0 layout could serve at 640 ps; the trial and the reason are in the run
+  record. The floorplan target is 61.6% so that the outline keeps the 556 rows of the
+  die goal (at 61.5% it rounded up to 557 rows, 47,202 um2), and the scan reorder now
+  takes the clock inverters that repair can put before a scan_out buffer.
+- **Tests**: new checks in the config, resets, alignment_a, alignment_b and cases runs
+  of the locked testbench, elastic-buffer assertions that hold in every run, and a
+  directed bench (`tb/grayling_mcrs_directed_tb.sv`, an extra bench of the
+  configuration) for what the locked testbench cannot make: a stopped core clock and
+  back-to-back requests. Every new check failed on release 2.1's RTL. A new mutant in
+  the hold's write signal survived the first draw; the resets run now checks the lone
+  join of each channel and catches it.
+- **Documents**: the specification and the interface document state the repaired
+  rules, and close eight points that a reader had to guess (an rx reset while its
+  clock is stopped, a loss flag cleared when its channel leaves, the end of a frame
+  cut at MAX_FRAME, when a drop is counted, control characters in the preamble, the
+  EPAM at which a parser locks, the lone join's count, and errors counted on a
+  disabled channel).
+
+The release 2.1 metal stage and its patches (`eco/`, `scripts/metal_plan.py`,
+`scripts/metal_design.py`, `scripts/metal_report.py`, `scripts/spare_liberty.py`,
+`scripts/revision_slack.tcl`, `signoff/grayling_mcrs_metal.toml`) stay in the tree but
+outside the build and CI; they run at commit `3e8f1ff`.
 
 ## Releases and how to rebuild them
 
-The release 1.2 patch set is folded into the tree (commit `7d43a25`, which equals,
-file for file, the copy that `make eco-source` builds at `4c464f2`), so head no longer
-builds release 1.2's ECO, and the 1406.25 MHz configuration left head with it. Each earlier
-release is rebuilt in a clean clone of its own commit and judged there against the
-1406.25 MHz limits of that commit (`signoff/grayling_mcrs.limits.toml`, still copied
-in from the lock but used by no configuration at head). Release 2.0 is judged against
-`signoff/grayling_mcrs_fast.limits.toml`, and so is release 2.1, whose RTL, bench,
-model and cases are the tree's with `eco/series` applied to a copy under
-`build/metal/src` (`make metal-source`); `make METAL=1 TARGET` runs any target of the
-Makefile on release 2.1.
+Each release is rebuilt in a clean clone of its own commit and judged there. Releases
+1.0 to 1.2 are judged against the 1406.25 MHz limits of their commits
+(`signoff/grayling_mcrs.limits.toml`, still copied in from the lock but used by no
+configuration at head), releases 2.0 to 2.2 against
+`signoff/grayling_mcrs_fast.limits.toml`.
 
 | Release | Commit | Core clock | Rebuild in a clean clone of that commit | Judged against |
 |---|---|---|---|---|
@@ -150,8 +122,9 @@ Makefile on release 2.1.
 | 1.2 | `4c464f2` | 1406.25 MHz | `make signoff`, which first rebuilds release 1.1 from the unchanged tree and checks its DEF's checksum, then builds the ECO on it (`make functional-eco`) | 1406.25 MHz limits |
 | 2.0 | `8a507b2` (layout of `19787a9`; RTL frozen at `577f504`) | 1562.5 MHz | `make signoff`, then `signoff run signoff/grayling_mcrs_fast.toml --release` | 1562.5 MHz limits (`signoff/grayling_mcrs_fast.toml`) |
 | 2.1 | `3e8f1ff` (release 2.0's tree and layout with the patches in `eco/`) | 1562.5 MHz | `make signoff`, which rebuilds release 2.0 from the tree, judges it, checks its DEF's checksum and builds the metal ECO on it (`make metal-eco` alone), then judges release 2.1; then `signoff run signoff/grayling_mcrs_metal.toml --release` | 1562.5 MHz limits (`signoff/grayling_mcrs_metal.toml`, with its frozen table and own goals) |
+| 2.2 | `f5112a7` (records from later commits) | 1562.5 MHz | `make signoff`, then `signoff run signoff/grayling_mcrs_fast.toml --release` | 1562.5 MHz limits (`signoff/grayling_mcrs_fast.toml`) |
 
-### What changed from release 1.2, and why
+### Earlier: what release 2.0 changed from release 1.2, and why
 
 The plan's review found five faults (rows 37 to 41 of the design review table), and
 the regenerated cases and the reading around them two more (rows 42 and 43).
@@ -196,59 +169,54 @@ the regenerated cases and the reading around them two more (rows 42 and 43).
 
 ### Targets
 
-Release 2.1 figures come from the ECO layout, the whole sign-off run of release 2.1
-in the clean-clone `make signoff` of commit `3e8f1ff` and its own checks. Release 2.0 figures come from the closure layout of
-commit `19787a9`, the whole sign-off run of the clean-clone `make signoff` of commit
-`8a507b2` and its own checks, unless a row names another run. Release 1.2 figures (at 1406.25 MHz,
-against its own limits) come from the clean-clone `make signoff` of commit `4c464f2`
-and are given for comparison.
+Release 2.2 figures come from the layout of commit `f5112a7`, the whole sign-off run
+of the clean-clone `make signoff` of that commit and its own checks, unless a row
+names another run. Release 2.1 figures come from the clean-clone `make signoff` of
+commit `3e8f1ff`, release 2.0 figures from the closure layout of commit `19787a9` and
+the clean-clone `make signoff` of commit `8a507b2`; they are given for comparison.
 
-| Target | Limit (1562.5 MHz grade) | Release 2.1 (`3e8f1ff`) | Release 2.0 (layout `19787a9`) | Release 1.2 (`4c464f2`) | Run |
+| Target | Limit (1562.5 MHz grade) | Release 2.2 (layout `f5112a7`) | Release 2.1 (`3e8f1ff`) | Release 2.0 (layout `19787a9`) | Run |
 |---|---|---|---|---|---|
-| Testbench runs, RTL and netlists | all pass | 12 of 12, the config run with the REVISION checks; gate-level 24 of 24 items | 12 of 12 at 640 ps, gate-level 24 of 24 items | 12 of 12 at 711.1 ps, 24 of 24 | whole sign-off run (bench, gatesim) |
-| Coverage, lines and branches | 90% | 99.43%, 99.03% | 99.42%, 99.03% | 99.6%, 99.2% | whole sign-off run |
+| Testbench runs, RTL and netlists | all pass | 12 of 12, with new checks in five runs; directed bench 3 of 3 runs; gate-level 24 of 24 items | 12 of 12, the config run with the REVISION checks; gate-level 24 of 24 items | 12 of 12 at 640 ps, gate-level 24 of 24 items | whole sign-off run (bench, gatesim) |
+| Coverage, lines and branches | 90% | 99.43%, 99.04% | 99.43%, 99.03% | 99.42%, 99.03% | whole sign-off run |
 | Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off run |
-| Planted faults | all caught | 4 of 4 in the REVISION logic | 11 of 11 (duplicate LLIDs 6, cycle counts 4, decoding 1) | 6 of 6 | whole sign-off run (faults) |
+| Planted faults | all caught | 15 of 15 (duplicate LLIDs 6, cycle counts 4, decoding 1, REVISION 4) | 4 of 4 in the REVISION logic | 11 of 11 (duplicate LLIDs 6, cycle counts 4, decoding 1) | whole sign-off run (faults) |
 | Goodput of the sustained workload | 100% | 100% | 100% | 100% | bench run `workload` |
-| Frame latency, pins to first word | 3 rx + 24 core cycles (23.1 ns at 640 ps) | 15.8 ns | 15.8 ns | 17.5 ns (limit 24.8 ns) | bench run `workload` |
-| Cells | about 75,000 placed (plan); synthesis at most 150,000 | the same 76,339 and 748 spares, 40 of these in use; 66,653 synthesized from the patched copy | 76,339 routed logic cells and 748 spares, 66,624 synthesized | 75,888 and 748, 65,579 | `make check-outline`, whole sign-off run |
-| Setup slack, all modes and corners | 0 ps | +45.0 ps (func, SS) | +50.1 ps (func, SS) | +37.3 ps | whole sign-off run |
-| Hold slack, all modes and corners | 0 ps | +14.9 ps (shift, FF) | +15.1 ps (shift, FF) | +12.3 ps | whole sign-off run |
-| Electrical (slew, capacitance, fanout) | within limits | pass; worst slew 217.4 ps, capacitance 11.97 fF | pass; worst slew 217.4 ps, capacitance 11.97 fF of 23.04 (no fanout limit is set) | pass | whole sign-off run |
-| Port timing, setup SS / hold FF | 0 ps | out_ready +54.9 / +30.0, stream outputs +99.6 / +57.8, configuration inputs +50.2 / +18.9 ps | out_ready +55.5 / +30.7, stream outputs +98.9 / +57.1, configuration inputs +50.8 / +19.7 ps | +45.6 / +28.7, +80.1 / +74.7, +67.4 / +19.8 | `make port-timing` |
-| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 157.7 ps, 28.3 ps | 157.7 ps, 28.3 ps | 162.3 ps, 27.2 ps | `make check-gray` |
-| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 28.4, 3.5, 3.2 ps | 28.4, 3.5, 3.2 ps | 26.7, 2.4, 2.7 ps | `make check-clocks` |
-| Insertion delay, core_clk, rx0_clk, rx1_clk (aim 360 ps) | 380 ps | 301.1, 141.3, 127.0 ps (SS) | 301.1, 141.3, 127.0 ps (SS) | 358.7, 183.0, 162.8 ps | `make check-clocks` |
-| scan_clk in shift, insertion and skew (aim 360 ps) | 380 ps, 60 ps | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 368.8, 35.8 ps (SS) | `make check-clocks` |
-| SLVT share of logic cells | 28% | 11.87% | 11.87% | 6.03% | `make check-slvt` |
-| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal 47,100 um2 | 61.42%, 2.0000, 47,036 um2 | 61.42%, 2.0000, 47,036 um2 | 61.81%, 46,541 um2 (goal 47,200) | `make check-outline` |
-| Spare groups' reach, logic cells within 20 um | at least 500 each | 2,174 to 5,687; 40 spares in use in 10 groups | 2,174 to 5,687 | 0 to 5,723 (grid, release 1.1 placement) | `make spare-reach` |
-| Static IR drop per rail | 3% | 2.24% VDD, 1.62% VSS (estimate) | 2.24% VDD, 1.62% VSS (estimate) | 1.96%, 1.52% | whole sign-off run |
-| Power | none | 126.2 mW (estimate) | 126.2 mW (estimate) | 116.8 mW | whole sign-off run |
-| DRC | 0 | 0 router markers, 0 sign-off violations | 0 router markers, 0 sign-off violations | 0, 0 | flow, whole sign-off run |
-| Equivalence of the routed netlist with the RTL | proved | proved against the patched RTL, 1,991 points | proved, 1,991 points | proved, 1,991 | `make equiv` |
-| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass, the REVISION hit flop off the chains | 8 pass; six core chains of 3,430 or 3,431 flops, two of 671 | 8 pass | `make scan-shift` |
+| Frame latency, pins to first word | 3 rx + 24 core cycles (23.1 ns at 640 ps) | 15.8 ns | 15.8 ns | 15.8 ns | bench run `workload` |
+| Cells | about 75,000 placed (plan); synthesis at most 150,000 | 76,912 routed logic cells and 748 spares, 66,893 synthesized | the same 76,339 and 748 spares, 40 of these in use; 66,653 synthesized from the patched copy | 76,339 routed logic cells and 748 spares, 66,624 synthesized | `make check-outline`, whole sign-off run |
+| Setup slack, all modes and corners | 0 ps | +45.2 ps (func, SS) | +45.0 ps (func, SS) | +50.1 ps (func, SS) | whole sign-off run |
+| Hold slack, all modes and corners | 0 ps | +10.6 ps (shift, FF) | +14.9 ps (shift, FF) | +15.1 ps (shift, FF) | whole sign-off run |
+| Electrical (slew, capacitance, fanout) | within limits | pass; worst slew 199.8 ps, capacitance 12.45 fF | pass; worst slew 217.4 ps, capacitance 11.97 fF | pass; worst slew 217.4 ps, capacitance 11.97 fF of 23.04 (no fanout limit is set) | whole sign-off run |
+| Port timing, setup SS / hold FF | 0 ps | out_ready +45.9 / +29.5, stream outputs +90.7 / +57.1, configuration inputs +47.3 / +19.5 ps | out_ready +54.9 / +30.0, stream outputs +99.6 / +57.8, configuration inputs +50.2 / +18.9 ps | out_ready +55.5 / +30.7, stream outputs +98.9 / +57.1, configuration inputs +50.8 / +19.7 ps | `make port-timing` |
+| Gray buses, delay and bit spread, SS and FF | 500 ps, 150 ps | 160.3 ps, 24.8 ps | 157.7 ps, 28.3 ps | 157.7 ps, 28.3 ps | `make check-gray` |
+| Clock skew, core_clk, rx0_clk, rx1_clk | 60 ps | 34.9, 4.3, 2.8 ps | 28.4, 3.5, 3.2 ps | 28.4, 3.5, 3.2 ps | `make check-clocks` |
+| Insertion delay, core_clk, rx0_clk, rx1_clk (aim 360 ps) | 380 ps | 306.8, 141.8, 127.3 ps (SS) | 301.1, 141.3, 127.0 ps (SS) | 301.1, 141.3, 127.0 ps (SS) | `make check-clocks` |
+| scan_clk in shift, insertion and skew (aim 360 ps) | 380 ps, 60 ps | 321.1 ps, 39.5 ps (SS); 205.6 ps, 36.6 ps (FF) | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | 306.4 ps, 28.4 ps (SS); 197.7 ps, 29.0 ps (FF) | `make check-clocks` |
+| SLVT share of logic cells | 28% | 12.16% | 11.87% | 11.87% | `make check-slvt` |
+| Routed utilization, 2:1, die | 61.0% to 62.0%, one site, die goal 47,100 um2 | 61.74%, 2.0000, 47,036 um2 | 61.42%, 2.0000, 47,036 um2 | 61.42%, 2.0000, 47,036 um2 | `make check-outline` |
+| Spare groups' reach, logic cells within 20 um | at least 500 each | 1,974 to 5,813 | 2,174 to 5,687; 40 spares in use in 10 groups | 2,174 to 5,687 | `make spare-reach` |
+| Static IR drop per rail | 3% | 2.24% VDD, 1.62% VSS (estimate) | 2.24% VDD, 1.62% VSS (estimate) | 2.24% VDD, 1.62% VSS (estimate) | whole sign-off run |
+| Power | none | 126.5 mW (estimate) | 126.2 mW (estimate) | 126.2 mW (estimate) | whole sign-off run |
+| DRC | 0 | 0 router markers, 0 sign-off violations | 0 router markers, 0 sign-off violations | 0 router markers, 0 sign-off violations | flow, whole sign-off run |
+| Equivalence of the routed netlist with the RTL | proved | proved, 1,991 points | proved against the patched RTL, 1,991 points | proved, 1,991 points | `make equiv` |
+| Scan chains | 8, shift through every chain, SRAMs idle | 8 pass; six core chains of 3,441 flops, two of 671 | 8 pass, the REVISION hit flop off the chains | 8 pass; six core chains of 3,430 or 3,431 flops, two of 671 | `make scan-shift` |
 | Control outputs after reset | never unknown | pass | pass | pass | `make reset-x` |
-| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 75 and 107 unconstrained, all named, blocked or unloaded; 0.701; LEF equal to release 2.0's, 393 of 393 pins routed | 76 and 108 unconstrained, all named, blocked or unloaded; FF view at most 0.720 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 112; 0.668; 393 of 393 | `make check-views` |
-| Hold buffers | none | 2,268, of which 1,108 on scan hops (no cell added) | 2,268, of which 1,108 on scan hops | 2,183, 899 | `make hold-buffers` |
-| Foreign cells on the designed test-control and clock trees | none | 0 | 0 (1,138 and 1,372 designed buffers) | not checked | `make check-flow` |
-| Cells added, removed, moved, resized | 0 (own goals of release 2.1) | 0, 0, 0, 0; 88 nets redrawn | not an ECO | not an ECO | whole sign-off run (frozen, goals), `make METAL=1 metal-report` |
-| Masks changed from release 2.0 | M1 to M4, V1 to V3 (aim) | M1 to M4 and V1 to V3; M5 and V4 at two named nets | - | - | whole sign-off run (frozen), `make METAL=1 metal-report` |
+| Hand-off constraints, endpoints, LEF pins and pin access | stand alone, every endpoint timed or named, interface order, every pin reachable | 76 and 109 unconstrained, all named, blocked or unloaded; FF view at most 0.737 of SS; 393 of 393 pins routed in the chip-level trial | 75 and 107 unconstrained, all named, blocked or unloaded; 0.701; LEF equal to release 2.0's, 393 of 393 pins routed | 76 and 108 unconstrained, all named, blocked or unloaded; FF view at most 0.720 of SS; 393 of 393 pins routed in the chip-level trial | `make check-views` |
+| Hold buffers | none | 2,153, of which 1,054 on scan hops | 2,268, of which 1,108 on scan hops (no cell added) | 2,268, of which 1,108 on scan hops | `make hold-buffers` |
+| Foreign cells on the designed test-control and clock trees | none | 0 (1,137 and 1,370 designed buffers) | 0 | 0 (1,138 and 1,372 designed buffers) | `make check-flow` |
+| Cells added, removed, moved, resized | 0 (own goals of release 2.1) | not an ECO | 0, 0, 0, 0; 88 nets redrawn | not an ECO | whole sign-off run (frozen, goals) and `make METAL=1 metal-report`, both at `3e8f1ff` |
+| Masks changed from release 2.0 | M1 to M4, V1 to V3 (aim) | every layer (a new layout) | M1 to M4 and V1 to V3; M5 and V4 at two named nets | - | whole sign-off run (frozen) and `make METAL=1 metal-report`, both at `3e8f1ff` |
 
-Closed for release 2.0: the fold of release 1.2 and the new configuration, the cycle
-counts derived from one period constant with their derivations, the regenerated cases
-and their comparison, the timing triage at 640 ps, the out_ready change and the two
-decoding corrections, the layout at the frozen RTL, spare groups by logic density,
-the outline from the locked goal, the scan-enable slew and the clock insertion at
-their causes, review rows 37 to 48 each with its test or run, and the own checks
-listed above. Sign-off: the clean-clone `make signoff` of commit `8a507b2`, SIGNOFF PASS with every own check passing.
+Closed for release 2.2: the six repairs at their causes with a check for each that
+failed on release 2.1's RTL (design review rows 53 to 58), the fold of release 2.1's
+REVISION register and its planted faults into the tree, the REVISION value
+0x00000300, the documents' eight open points, the trial that chose a new layout, the
+outline kept at 556 rows, the scan reorder with clock inverters, a better test for
+the new survivor, every own check on the layout, and the clean-clone `make signoff` of commit `f5112a7`, SIGNOFF PASS with every own check passing.
 
-Closed for release 2.1: the register and its documents (interface, specification
-with its section Metal changes), the trial of the connection points before the
-script, the patch set and the ECO stage on the checked release 2.0 database, the
-config run's REVISION checks (failing on release 2.0, seen) and four planted faults,
-the own checks that know the spares in use by name, review rows 49 to 52, and
-the clean-clone `make signoff` of commit `3e8f1ff`, SIGNOFF PASS for release 2.0 and release 2.1 with every own check passing.
+Closed for release 2.1 (at commit `3e8f1ff`): the REVISION register made in metal on
+the release 2.0 layout, signed off and released there. Closed for release 2.0 (at
+commit `8a507b2`): the 1562.5 MHz grade, signed off and released there.
 
 Open, listed in `signoff/pending` with their figures:
 
@@ -260,29 +228,32 @@ Open, listed in `signoff/pending` with their figures:
 
 Misses and weaknesses, not failures of a check:
 
-- Release 2.1: M5 and V4 change at two places, against the aim of M1 to M4 alone:
-  request_address_q[9]'s branch lands on its M5 wire with one new VIA45, because the
-  only spare group within reach of the net's low wiring lies under that wire, and
-  lookup_basic_q[2] loses a reader whose branch ran through a 0.67 um M5 jog.
-- Release 2.1: the bench of the patched copy is not the locked one. It gains two case
-  lines (a read held through each reset and a request sent before the last response),
-  because the locked bench reads ID during every reset and waits for each response.
-  The sign-off command allows twelve runs, so the REVISION checks close the config run
-  rather than forming a run of their own, and every reset of that run now reads
-  REVISION where the others read ID. In-flight free counts are checked against the
-  model within 4 blocks, not exactly, and no reset arrives in the middle of a request.
-- Release 2.1: the spare assignment is a greedy start with moves and swaps on a wire
-  estimate weighted by hand (the found flag's cone 20, a branch on a net with upper
-  wires 100); it found a placement that meets timing, not the best one, and each
-  change of the plan moved gates between groups.
-- Release 2.1: the gate-level ppm_skew run of the routed netlist takes most of its
-  20 minutes on a loaded machine (seed 1 took 18 in the working build's first whole
-  run, and seed 3 gave no verdict there); alone on the machine all 24 items took 31
-  minutes and passed.
-- Release 2.1: the REVISION logic is RVT x1 spare cells up to 76 um apart. The
-  found flag's path lost 5.1 ps of the design's worst setup slack (+45.0 ps against
-  +50.1 ps), and a later metal change that adds logic on that path has that much less.
-
+- Release 2.2: the lone join's count from the EPAM's write is checked only within
+  about 12 ns each way (STATUS reads 25 ns apart), and with no channel joined it
+  differs from a count from the head by a few cycles at the ports. The hold is
+  tested at 600 ns of skew with the cases' clocks, not at 169 ns or at +/-100 ppm,
+  and its high water (239 and 241 of the 248 budgeted) leaves little margin in that
+  case. The Murphi order model passes with either hold count at its size.
+- Release 2.2: the unchanged-write case runs at 600 ns of skew, not 500 ns, and the
+  drop-cause case only with a frame that holds no block (the one with a block passed
+  on release 2.1 as well).
+- Release 2.2: the elastic-buffer assertions check one edge of a zero-delay
+  simulation, so they show the order of flag and pointer, not the reset net's real
+  arrival spread; with random initial values they fire once before the first reset
+  edge, which the sign-off runs (zeros) do not see.
+- Release 2.2: the directed bench runs in the sign-off command's coverage and mutants
+  checks but not in its bench check, and not at a release. It holds the slip-flag case
+  and the REVISION reads across resets and back to back, which the locked testbench
+  cannot make. Its REVISION read after a reset is checked to be taken within 4 edges,
+  not in the first cycle.
+- Release 2.2: the sign-off command's RTL comparison of the synthesized netlist rests
+  4 of 67,763 compare points (CRC bits of parser 0's header check) on 20,000 random
+  cycles rather than a proof (a note of its rtl check); the project's equivalence of
+  the routed netlist proves all 1,991 of its points.
+- Release 2.1 (at its commit): M5 and V4 change at two places, against the aim of
+  M1 to M4 alone; its patched bench was not the locked one; its spare assignment was
+  weighted by hand; its gate-level ppm_skew run is slow on a loaded machine; and its
+  REVISION logic cost the found path 5.1 ps.
 - Release 2.0: the mutant draw lands in none of the new logic (the derived counts, the
   lane-0 /S/ rule, the empty-frame count); eleven planted faults stand in for it. The
   new other-drop queue's saturation branch is not reached by any run, like the loss
@@ -415,7 +386,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lock, design, bench, coverage and mutants checks of
-`signoff/grayling_mcrs_fast.toml` (twelve bench runs at 640 ps), builds the flow at
+`signoff/grayling_mcrs_fast.toml` (twelve runs of the locked testbench at 640 ps;
+coverage and mutants also run the directed bench), builds the flow at
 full size from synthesis through detailed routing, fill and GDS, proves the routed
 netlist equal to the RTL (`make equiv`), checks the floorplan and scan targets
 (`make check-floorplan`), fails on an unconstrained endpoint, a constraint that
@@ -439,7 +411,12 @@ netlist or a stage's database is `scripts/endpoint_slack.tcl` with
 `scripts/triage_paths.py` (run record Release 2.0 trial at 640 ps).
 
 The cases are generated by `python3 model/gen_cases.py`, which reads the core period
-and the context count from the RTL package through the reference model.
+and the context count from the RTL package through the reference model. The directed
+bench (`tb/grayling_mcrs_directed_tb.sv`, runs `slip_reset` twice and `revision`) is
+declared as an extra bench of the configuration: the sign-off command builds and runs
+it in its coverage and mutants checks (`signoff run signoff/grayling_mcrs_fast.toml
+--only coverage` runs both benches), and the mutants check fails unless its runs pass
+on the unmutated RTL. The bench check and a release run only the locked testbench.
 
 `build/` holds everything that is generated. Make it a link to a folder under
 `/var/cache` to keep results between sessions.
@@ -459,7 +436,7 @@ OpenROAD-flow-scripts.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench and the SRAM models |
+| `tb/` | testbench (locked), directed bench, scan and reset benches, SRAM models |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/cases/` | generated test inputs |
 | `constraints/` | SDC for the modes func and shift |
@@ -468,4 +445,5 @@ OpenROAD-flow-scripts.
 | `scripts/` | project checks: flow, floorplan, physical targets, scan, timing triage |
 | `signoff/` | the 1562.5 MHz configuration, locked limits, planted faults, pending items |
 | `runs/` | run table and records |
+| `eco/` | release 2.1's patch set and metal ECO stage, which run at commit `3e8f1ff` |
 | `doc/` | specification and notes |
