@@ -289,8 +289,9 @@ Misses and weaknesses, not failures of a check:
   about 500 and 100 quanta only.
 - At a count of 64 the testbench's register-map probe at 0x140 would hit a context
   register, and nothing in the RTL stops a count above 64 (MAX_CONTEXTS is unused).
-- The reference model's timer for a channel that joins alone restarts differently
-  from the RTL's. No run has shown a difference.
+- The reference model times the hold and the lone join from one cycle before an
+  entry is readable in the deskew buffer, which is near the RTL's write strobe but
+  not exactly on it. No run has shown a difference.
 - The abstract's obstructions are cut back around each pin and can end a few nm from a
   block wire, relying on DESIGNRULEWIDTH, which the top's router must honour (seen at
   cfg_out_data[2] in release 1.1; not examined again on the release 2.0 abstract,
