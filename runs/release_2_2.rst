@@ -252,6 +252,9 @@ The working build's own whole run, begun before the last change to the resets ca
 gave SIGNOFF PASS, 30 passed (record 18 of 18 against ``runs/signoff.csv``), in 20
 minutes.
 
-Not run or not checked: ``.ci/run`` on the final commit; the directed bench on the
+``.ci/run`` passed in a clean clone of commit 11fa603 with an empty HOME in 10
+minutes, and its routed DEF is the judged one.
+
+Not run or not checked: the directed bench on the
 synthesized and routed netlists (the sign-off command's gate-level check runs the
 locked testbench only); the cases at other seeds.
