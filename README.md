@@ -407,7 +407,7 @@ runs the project's own checks (`check-floorplan`, `check-flow`, `equiv`,
 SLVT, outline and spare reach, `check-views` with the chip-level pin trial,
 `hold-buffers` and `port-timing`) and one whole run of
 `signoff/grayling_mcrs_fast.toml`, which records its figures in `runs/signoff.csv`.
-It runs outside CI and takes about 85 minutes and 36 GB. Other targets: `make final`
+It runs outside CI and takes about 40 minutes and 36 GB (38 minutes in the clean clone of commit `f5112a7`). Other targets: `make final`
 (GDS), `make views` (LEF, Liberty per corner, netlist, SPEF, hand-off SDC per mode
 and corner in `build/views`), `make picture`, `make lookup-slack`, `make spare-reach`,
 `make model` (the Murphi models; needs the `rumur` package). The timing triage of a
