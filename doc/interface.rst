@@ -375,7 +375,7 @@ build, and the context registers exist for i below CONTEXTS.
      - REVISION
      - 15:8
      - RO
-     - 0x02
+     - 0x03
      - base-layer revision, 3 on release 2.2
    * -
      -
