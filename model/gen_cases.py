@@ -1055,12 +1055,27 @@ def cases():
     case.read(dropped_loss, expect=(1, 1), note="DROPPED_LOSS after the disable of the poisoned frame")
     case.read(dropped_other, expect=(0, 0), note="DROPPED_OTHER after the disable of the poisoned frame")
 
+    # control characters among the preamble lanes that follow /S/ in lane 4, and the
+    # shortest frames that start in lane 4
+    # The skip covers lanes 0 to 3 of the next quantum whatever they hold, so /T/ in the
+    # SFD lane neither ends the frame nor closes lanes 4 to 7. Lanes after /T/ are
+    # ignored, so the idles after a frame of one or two data bytes set no error.
+    in_preamble = [case.frame(a, 300, lane=4), case.frame(a, 200, lane=4)]
+    skip_lanes = (ref.TERMINATE,), (ref.TERMINATE, ref.ERROR, ref.IDLE, ref.TERMINATE)
+    stream = timeline.stream(a)
+    for frame, values in zip(in_preamble, skip_lanes):
+        first = 8 * (frame.start_quantum + 1) + 4 - len(values)
+        stream.lanes[first:first + len(values)] = [(value, 1) for value in values]
+    shortest = [case.frame(b, length, lane=4) for length in (1, 2, 3)]
+    case.envelope(0, 5, 100, a)
+    case.envelope(1, 5, 100, b)
+
     case.final_checks()
     case.build(case.now_ps + 200_000)
     check_dropped(case, [cut_short, shared], "empty")
     check_dropped(case, [poisoned], "dropped_loss")
     outcome = {item["frame"].ident: item for item in case.frames}
-    for frame in after_cut + [upper]:
+    for frame in after_cut + [upper] + in_preamble + shortest:
         item = outcome[frame.ident]
         if item["status"] != "must" or item["data"] != frame.data or item["error"]:
             raise ValueError("cases: frame %d of LLID %04x is %s (%s)" % (
