@@ -258,3 +258,54 @@ minutes, and its routed DEF is the judged one.
 Not run or not checked: the directed bench on the
 synthesized and routed netlists (the sign-off command's gate-level check runs the
 locked testbench only); the cases at other seeds.
+
+Tests added after the release
+-----------------------------
+
+The lane decode's upper view (lanes 4 to 7 of the quantum that finishes the
+preamble of a frame opened by /S/ in lane 4) closes at the first stop among
+lanes 4 to 7. A one-line change that looked one lane lower for the stops ahead
+of each lane (``is_stop[m+3]`` for ``is_stop[m+4]`` in
+``rtl/merger_lane_decode.sv``) passed every test in CI at commit b7a4057; on a
+copy of the tree with that line, the bench check with that commit's cases passed
+18 of 18 here. It differs from the design in two ways: /T/ in lane 3,
+the SFD lane, which the skip covers, closed lanes 5 to 7; and the lane after a
+/T/ in lane 4, 5 or 6 stayed open, so an idle there set the frame's error (with
+/T/ in lane 4 the frame holds no data and is dropped either way). No case
+held a control character in the SFD lane after /S/ in lane 4, and no lane-4
+frame had fewer than three data bytes.
+
+The cases run, written by ``model/gen_cases.py``, now also sends these frames in
+epoch 5, and the generator stops unless the reference model delivers each whole
+and without error:
+
+* LLID 0x0100 on channel 0: a 300-byte frame with /T/ in the SFD lane, and a
+  200-byte frame with /T/, /E/, /I/, /T/ in lanes 0 to 3 after /S/ in lane 4
+  (the specification, section Payload decoding: the seven bytes after /S/ are
+  skipped without a check, control characters among them);
+* LLID 0x0235 on channel 1: frames of one, two and three data bytes after /S/
+  in lane 4 (lanes after /T/ are ignored).
+
+The other eleven runs regenerate unchanged. Runs on commit ecc9d5b:
+
+* ``signoff run signoff/grayling_mcrs_fast.toml --only
+  lock,design,bench,coverage,mutants``: 5 passed; bench 18 of 18, coverage
+  99.43% of lines and 99.04% of branches, mutants 28 of 30 and 19 of 20 with
+  the same three survivors.
+* The same bench check on a copy of the tree with the changed line: bench 17 of
+  18, the cases run failing 12 times. The 1- and 2-byte frames came with their
+  error set, the 300- and 200-byte frames came 297 and 197 bytes long,
+  DELIVERED_GOOD read 22 for 24 and DELIVERED_ERROR 7 for 5. The 3-byte frame
+  passed under the change (its /T/ is in lane 7, with no lane after it); it
+  stays as the boundary case.
+* ``.ci/run`` in a clean clone with an empty HOME: passed in 14 minutes 20
+  seconds, with the routed DEF of commit f5112a7 bit for bit (SHA-256
+  ``9035265a...``).
+* ``make signoff`` in a clean clone: 46 minutes, the same final DEF, every own
+  check passing, the lock compared (3 of 3), and SIGNOFF PASS, 29 passed (not applicable: frozen, antenna,
+  rebuilt, levels, record), with every figure in ``runs/signoff.csv`` as it was
+  (gate-level 24 of 24, faults 15 of 15). The release run was not repeated.
+
+Not tested: lanes after a frame's /T/ that hold data bytes. In all twelve runs'
+inputs the lanes after every frame-ending /T/ in its quantum hold idles only
+(read from the rx files with a short script, not committed).

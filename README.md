@@ -19,7 +19,8 @@ REVISION register (reading 0x00000300) and six repairs of release 2.1, laid out 
 at 640 ps on release 2.0's die, pins and flow, judged by
 `signoff/grayling_mcrs_fast.toml` against the locked limits of the 1562.5 MHz grade.
 The layout is that of commit `f5112a7` (556 rows, routed, filled, GDS and hand-off
-views); the commits after it change documents and records only. Figures that rest on
+views); the commits after it change documents, records and the cases run's inputs
+(commit `ecc9d5b`), not the RTL or the layout. Figures that rest on
 the SRAMs' typical-only views (timing through them, power and IR drop) are estimates.
 
 `make signoff` in a clean clone of commit `f5112a7` (38 minutes) built the layout
@@ -45,6 +46,15 @@ own whole run, begun before the last change to the resets case, gave SIGNOFF PAS
 29 passed, with the same physical figures. Run record
 Release 2.2; figures in `runs/signoff.csv`.
 
+At commit `ecc9d5b` the cases run also sends, after /S/ in lane 4, control characters
+in the preamble lanes of the next quantum and frames of one, two and three data
+bytes, which a one-line change in the lane decode's upper view had passed. That change
+fails the new checks (12 failures in the cases run). `make signoff` in a clean clone
+of `ecc9d5b` (46 minutes) rebuilt the same final DEF, passed every own check and gave
+SIGNOFF PASS, 29 passed, with the figures above unchanged (coverage 99.43% and
+99.04%, mutants 28 of 30 and 19 of 20, the same survivors). Run record Release 2.2,
+section Tests added after the release.
+
 Hand-off views of release 2.2 from that layout: GDS, LEF, Liberty for SS and for FF
 (each written with its corner alone), the routed netlist, SPEF, and the hand-off SDC
 for func and shift at SS and at FF, built by `make views` into `build/views`. The run
@@ -54,7 +64,7 @@ for the chip; the pins, their order and coordinates, and the die are release 2.0
 CI (`make ci`, run by `.ci/run`) runs the lock, design, bench, coverage and mutants
 checks (the directed bench included), the flow to a routed GDS, equivalence, the
 floorplan and flow checks and `--early`. It no longer builds release 2.1's metal ECO.
-`.ci/run` passed in a clean clone of commit `11fa603` with an empty HOME in 10
+`.ci/run` passed in a clean clone of commit `ecc9d5b` with an empty HOME in 14
 minutes (lock, design, bench, coverage and mutants 5 passed, equivalence proved,
 floorplan and flow checks, `--early` 5 passed); its routed DEF is bit for bit the one
 that the whole run judged.
@@ -231,6 +241,11 @@ Open, listed in `signoff/pending` with their figures:
 
 Misses and weaknesses, not failures of a check:
 
+- Release 2.2: in all twelve runs' inputs the lanes after a frame's /T/ in its
+  quantum hold idles only (read from the rx files), so the rule that
+  those lanes are ignored is checked with idles alone, never with data bytes. The
+  3-byte lane-4 frame of the cases run does not fail under the lane-decode change
+  that the 1- and 2-byte frames catch.
 - Release 2.2: the lone join's count from the EPAM's write is checked only within
   about 12 ns each way (STATUS reads 25 ns apart), and with no channel joined it
   differs from a count from the head by a few cycles at the ports. The hold is
