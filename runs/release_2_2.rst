@@ -299,8 +299,10 @@ The other eleven runs regenerate unchanged. Runs on commit ecc9d5b:
   passed under the change (its /T/ is in lane 7, with no lane after it); it
   stays as the boundary case.
 * ``.ci/run`` in a clean clone with an empty HOME: passed in 14 minutes 20
-  seconds, with the routed DEF of commit f5112a7 bit for bit (SHA-256
-  ``9035265a...``).
+  seconds (function checks 4 passed and ``--early`` 4 passed, the lock not
+  applicable in a clone with no lock beside it), with the routed DEF of commit
+  f5112a7 bit for bit (SHA-256 ``9035265a...``). The same in a clean clone of
+  commit 1ae35bd, which adds this record: 16 minutes 13 seconds.
 * ``make signoff`` in a clean clone: 46 minutes, the same final DEF, every own
   check passing, the lock compared (3 of 3), and SIGNOFF PASS, 29 passed (not applicable: frozen, antenna,
   rebuilt, levels, record), with every figure in ``runs/signoff.csv`` as it was

@@ -64,10 +64,11 @@ for the chip; the pins, their order and coordinates, and the die are release 2.0
 CI (`make ci`, run by `.ci/run`) runs the lock, design, bench, coverage and mutants
 checks (the directed bench included), the flow to a routed GDS, equivalence, the
 floorplan and flow checks and `--early`. It no longer builds release 2.1's metal ECO.
-`.ci/run` passed in a clean clone of commit `ecc9d5b` with an empty HOME in 14
-minutes (lock, design, bench, coverage and mutants 5 passed, equivalence proved,
-floorplan and flow checks, `--early` 5 passed); its routed DEF is bit for bit the one
-that the whole run judged.
+`.ci/run` passed in clean clones of commits `ecc9d5b` and `1ae35bd` with an empty
+HOME in 14 and 16 minutes (design, bench, coverage and mutants 4 passed, equivalence
+proved, floorplan and flow checks, `--early` 4 passed; the lock was not applicable, as
+those clones had no lock beside them); their routed DEF is bit for bit the one that
+the whole run judged.
 
 Releases 2.1 (commit `3e8f1ff`, SIGNOFF PASS and released) and 2.0 (commit `8a507b2`,
 SIGNOFF PASS and released) stay signed off at their commits, with the six faults
